@@ -1,0 +1,19 @@
+// Simulation model of the kit's clock gate for the project's own Icarus and Verilator runs.
+module ICGx1_ASAP7_75t_R (
+    output wire GCLK,
+    input  wire ENA,
+    input  wire SE,
+    input  wire CLK
+);
+
+    reg enable_latch;
+
+    always @(CLK or ENA or SE) begin
+        if (!CLK) begin
+            enable_latch <= ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latch;
+
+endmodule
