@@ -33,9 +33,12 @@ Clocks and resets
 
 Both edges of each reset are synchronized in the reset's own domain by a
 two-stage synchronizer, and every flop takes the synchronized reset
-synchronously. The internal reset of a domain is therefore asserted on the
-third rising edge of its clock after the pin falls, and released on the third
-rising edge after the pin rises. ``core_rst_n`` must be held low for at least
+synchronously. In the core domain one more register stage copies the reset to
+each slice and each group of spine flops, because of its fanout. The internal
+core reset is therefore asserted on the fourth rising edge of ``core_clk``
+after the pin falls, and released on the fourth rising edge after the pin
+rises. The internal register reset follows its pin on the third rising edge
+of ``reg_clk``. ``core_rst_n`` must be held low for at least
 four ``core_clk`` cycles and ``reg_rst_n`` for at least four ``reg_clk``
 cycles. In scan test (``test_mode`` high) the pin drives the internal reset
 directly.

@@ -1,0 +1,59 @@
+// Register-clock half of the register port handshake.
+module xbar_reg_port (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        rp_req,
+    output reg         rp_ack,
+    output reg  [31:0] rp_rdata,
+    output reg         port_request,
+    input  wire        core_acknowledge,
+    input  wire [31:0] core_read_data
+);
+
+    wire acknowledge_synced;
+    wire read_enable;
+    wire read_clk;
+
+    xbar_sync u_acknowledge_sync (
+        .clk      (clk),
+        .async_in (core_acknowledge),
+        .sync_out (acknowledge_synced)
+    );
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            port_request <= 1'b0;
+            rp_ack <= 1'b0;
+        end
+        else begin
+            port_request <= rp_req;
+            rp_ack <= acknowledge_synced;
+        end
+    end
+
+    // READ DATA
+    // The core holds its read data from the access until the next request, so it is
+    // stable when the synchronized acknowledge rises and is taken without a synchronizer.
+    assign read_enable = ~rst_n | (acknowledge_synced ^ rp_ack);
+
+    xbar_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_enable),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always @(posedge read_clk) begin
+        if (!rst_n) begin
+            rp_rdata <= 32'd0;
+        end
+        else if (acknowledge_synced) begin
+            rp_rdata <= core_read_data;
+        end
+        else begin
+            rp_rdata <= 32'd0;
+        end
+    end
+
+endmodule
