@@ -1,0 +1,142 @@
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} else {
+    set mode flow
+}
+
+# CLOCKS
+if {$mode eq "shift"} {
+    set core_period 10000
+} else {
+    set core_period 1250
+}
+set reg_period 10000
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
+set_clock_uncertainty -setup 40 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# TEST PINS
+if {$mode eq "func"} {
+    # Every flop captures its D input in functional mode
+    set_case_analysis 0 [get_ports scan_en]
+    # Resets come through their synchronizers in functional mode
+    set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+    # Every flop takes its scan input and every clock gate is open in shift mode
+    set_case_analysis 1 [get_ports scan_en]
+    # The reset pins drive the internal resets directly in shift mode
+    set_case_analysis 1 [get_ports test_mode]
+} else {
+    # The flow times functional mode with the reset synchronizers in use
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# ENVIRONMENT
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival core_clk]
+set reg_clock [at_mean_arrival reg_clk]
+
+if {$mode eq "shift"} {
+    set cluster_budget [expr {0.4 * $core_period}]
+    set target_budget [expr {0.4 * $core_period}]
+    set register_budget [expr {0.4 * $reg_period}]
+} else {
+    set cluster_budget 500
+    set target_budget 625
+    set register_budget 4500
+}
+
+# CLUSTER PORTS
+set cluster_inputs [get_ports {cl*_cmd_valid cl*_cmd_data* cl*_wp_ready cl*_wr_valid cl*_wr_data* cl*_wr_last cl*_rd_ready}]
+set_input_delay {*}$core_clock -max $cluster_budget $cluster_inputs
+set_input_delay {*}$core_clock -min 0 $cluster_inputs
+
+set cluster_outputs [get_ports {cl*_cmd_ready cl*_wp_valid cl*_wp_tag* cl*_wr_ready cl*_rd_valid cl*_rd_data* cl*_rd_tag* cl*_rd_last cl*_rd_resp*}]
+set_output_delay {*}$core_clock -max $cluster_budget $cluster_outputs
+set_output_delay {*}$core_clock -min 0 $cluster_outputs
+
+# TARGET PORTS
+set target_inputs [get_ports {tg*_cmd_ready tg*_wr_ready tg*_rd_valid tg*_rd_data* tg*_rd_tag* tg*_rd_last tg*_rd_resp*}]
+set_input_delay {*}$core_clock -max $target_budget $target_inputs
+set_input_delay {*}$core_clock -min 0 $target_inputs
+
+set target_outputs [get_ports {tg*_cmd_valid tg*_cmd_data* tg*_cmd_tag* tg*_wr_valid tg*_wr_data* tg*_wr_tag* tg*_wr_last tg*_rd_ready}]
+set_output_delay {*}$core_clock -max $target_budget $target_outputs
+set_output_delay {*}$core_clock -min 0 $target_outputs
+
+# REGISTER PORT
+set register_inputs [get_ports {rp_req rp_write rp_addr* rp_wdata*}]
+set_input_delay {*}$reg_clock -max $register_budget $register_inputs
+set_input_delay {*}$reg_clock -min 0 $register_inputs
+
+set register_outputs [get_ports {rp_ack rp_rdata*}]
+set_output_delay {*}$reg_clock -max $register_budget $register_outputs
+set_output_delay {*}$reg_clock -min 0 $register_outputs
+
+# SCAN
+# Chains 0 to 21 run on core_clk, chain 22 on reg_clk
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 22} {incr chain} {
+    lappend core_scan_inputs "scan_in\[$chain\]"
+    lappend core_scan_outputs "scan_out\[$chain\]"
+}
+
+set core_scan_budget [expr {0.4 * $core_period}]
+set_input_delay {*}$core_clock -max $core_scan_budget [get_ports $core_scan_inputs]
+set_input_delay {*}$core_clock -min 0 [get_ports $core_scan_inputs]
+set_output_delay {*}$core_clock -max $core_scan_budget [get_ports $core_scan_outputs]
+set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_outputs]
+
+set reg_scan_budget [expr {0.4 * $reg_period}]
+set_input_delay {*}$reg_clock -max $reg_scan_budget [get_ports {scan_in[22]}]
+set_input_delay {*}$reg_clock -min 0 [get_ports {scan_in[22]}]
+set_output_delay {*}$reg_clock -max $reg_scan_budget [get_ports {scan_out[22]}]
+set_output_delay {*}$reg_clock -min 0 [get_ports {scan_out[22]}]
+
+if {$mode eq "flow"} {
+    set_input_delay {*}$core_clock -max $core_scan_budget [get_ports scan_en]
+    set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+
+    # The flow leaves scan_en free so that the shift paths get hold repair. It only
+    # changes at the 10 ns shift rate, so its setup is checked over eight core cycles.
+    set_multicycle_path -setup 8 -from [get_ports scan_en]
+    # Hold of the same scan_en paths stays at the launch edge
+    set_multicycle_path -hold 7 -from [get_ports scan_en]
+}
+
+# RESETS
+# Both reset pins are asynchronous. In functional mode each reaches only the first stage of
+# its synchronizer, in shift mode every flop of its domain. Bound the pin to those flops by
+# one core_clk period so that release lands within a cycle everywhere.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n reg_rst_n}]
+# A reset pin has no clock, so it has no hold requirement
+set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+
+# REGISTER PORT CROSSING
+# The request is registered on reg_clk and crosses through a two-stage synchronizer, and the
+# acknowledge crosses back the same way. The read data is held by the core until the next
+# request. The clocks have no fixed phase, so each direction is bounded to one core_clk period.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# No hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# Acknowledge and read data back to reg_clk
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks reg_clk]
+# No hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+
+# The core reads rp_write, rp_addr and rp_wdata straight from the pins. The master holds
+# them from a reg_clk edge before rp_req rises, and the request is registered one reg_clk
+# period later, so they get that period, outside delay included.
+set_max_delay -ignore_clock_latency $reg_period -from [get_ports {rp_write rp_addr* rp_wdata*}] -to [get_clocks core_clk]

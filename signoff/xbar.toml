@@ -1,0 +1,88 @@
+include = "signoff/xbar.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/xbar/1_synth.v"
+odb = "build/xbar/6_final.odb"
+gds = "build/xbar/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xbar.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xbar.sdc"]
+
+[[macro]]
+name = "xbar_slice"
+lef = "build/xbar_slice/abstract/xbar_slice.lef"
+gds = "build/xbar_slice/6_final.gds"
+lib = { slow = "build/xbar_slice/abstract/xbar_slice_ss.lib", typical = "build/xbar_slice/abstract/xbar_slice_tt.lib", fast = "build/xbar_slice/abstract/xbar_slice_ff.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["macros/fakeregfile_64x64.v"]
+
+# The scan ports have no locked functional budget, so they take the shift share of the period
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis, and the seven spine chains are stitched at placement"
+
+[[allow]]
+what = "unread_input"
+names = ["rp_wdata[16]", "rp_wdata[17]", "rp_wdata[18]", "rp_wdata[19]", "rp_wdata[20]", "rp_wdata[21]", "rp_wdata[22]", "rp_wdata[23]", "rp_wdata[24]", "rp_wdata[25]", "rp_wdata[26]", "rp_wdata[27]", "rp_wdata[28]", "rp_wdata[29]", "rp_wdata[30]", "rp_wdata[31]"]
+reason = "no register has a field above bit 15, and writes to the upper half are ignored"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.port_request"]
+reason = "rp_req as registered on reg_clk, taken into core_clk by a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_block.acknowledge"]
+reason = "the core's acknowledge, taken back into reg_clk by a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["rp_write", "rp_addr", "rp_wdata"]
+reason = "held by the register master from before rp_req rises until rp_ack rises, and used only once the synchronized request performs the access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_block.read_data"]
+reason = "held by the core from the access until the next request, and taken on reg_clk only when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "reset pins, asserted asynchronously and released through a two-stage synchronizer in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in scan test the reset pins drive the internal resets directly, bypassing the synchronizers"
+
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
