@@ -295,7 +295,7 @@ Write
    cluster tag, and the cluster answers on ``cl<c>_wr_`` with the write's beats
    in order, ending with ``last``. When all beats are in the slice's write
    buffer, the command goes out on ``tg<t>_cmd_`` and the beats follow on
-   ``tg<t>_wr_``. The target answers with one completion on ``tg<t>_rd_``
+   ``tg<t>_wr_``. The first beat never transfers before the command. The target answers with one completion on ``tg<t>_rd_``
    (``last`` set, data ignored). The cluster receives one completion on
    ``cl<c>_rd_`` with its tag, ``last`` set and zero data.
 
@@ -308,7 +308,9 @@ Rules for neighbours
 --------------------
 
 Clusters and targets are on-chip neighbours on the same ``core_clk`` and
-``core_rst_n``. The block relies on these rules:
+``core_rst_n``. On every channel, in both directions, a valid once raised stays
+high with its data unchanged until the transfer. The block relies on these
+rules:
 
 * A cluster answers write pulls in the order it received them, each with
   exactly beats plus one beats and ``last`` on the final one.
@@ -384,7 +386,8 @@ addresses read zero, and writes to them are ignored.
      - read and write
      - 0x0000_0010
      - Bits 4:0, most commands of cluster c granted and not yet issued from
-       one target queue. A value above 16 is stored as 16
+       one target queue. Bits 31:5 of a write are ignored, and a value of
+       bits 4:0 above 16 is stored as 16
 
 A ``PRIORITY`` write takes effect on the grant two cycles after the core
 domain performs it. A ``CREDIT_LIMIT`` write takes effect on the grant two
@@ -463,7 +466,9 @@ Where requests meet
        line waits behind that write
    * - Held commands to one line
      - They issue in the order of their first pick, reads next to each other
-       may issue together
+       may issue together. A held command waits only for transactions picked
+       before it, so a write behind a stream of reads to its line waits for
+       at most the reads already open when it was picked
    * - Several clusters to one target
      - Commands are granted one a cycle on the command bus and picked in the
        slice by round-robin among clusters whose head is not held

@@ -1,6 +1,6 @@
 // Target slice: command queues, ordering tracker, write and read buffers for one target.
 module xbar_slice #(
-    parameter TRACKER_DEPTH = 32
+    parameter TRACKER_DEPTH = 20
 ) (
     input  wire          core_clk,
     input  wire          core_rst_n,

@@ -1,6 +1,6 @@
 // Line check of the picked command, hold bookkeeping and the allocation decision.
 module xbar_slice_check #(
-    parameter TRACKER_DEPTH = 32
+    parameter TRACKER_DEPTH = 20
 ) (
     input  wire                        clk,
     input  wire                        rst_n,

@@ -1,6 +1,6 @@
 // Target response port, read buffer, return jobs and the return stream.
 module xbar_slice_read #(
-    parameter TRACKER_DEPTH = 32
+    parameter TRACKER_DEPTH = 20
 ) (
     input  wire         clk,
     input  wire         rst_n,

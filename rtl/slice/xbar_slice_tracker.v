@@ -1,6 +1,6 @@
 // Tracker entries, their lookups and the target command port.
 module xbar_slice_tracker #(
-    parameter TRACKER_DEPTH = 32
+    parameter TRACKER_DEPTH = 20
 ) (
     input  wire                        clk,
     input  wire                        rst_n,
