@@ -471,7 +471,9 @@ Where requests meet
        at most the reads already open when it was picked
    * - Several clusters to one target
      - Commands are granted one a cycle on the command bus and picked in the
-       slice by round-robin among clusters whose head is not held
+       slice by round-robin among clusters whose head is not held. A head is
+       picked only when a tracker entry and a buffer slot of its kind remain
+       free, so every cluster gets its turn when the tracker is full
    * - Several slices pulling from one cluster
      - The cluster's pull arbiter chooses round-robin among the slices and
        sends one pull at a time; bursts follow in pull order
