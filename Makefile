@@ -1,0 +1,137 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+YOSYS ?= yosys
+THREADS ?= 8
+STAGE_TIMEOUT ?= 3h
+
+KIT := build/kit
+SLICE := build/xbar_slice
+
+.PHONY: all synth-slice floorplan-slice gpl-slice place-slice abstract-slice \
+	check-floorplan-slice image-slice celllist-test FORCE
+all: place-slice
+.DELETE_ON_ERROR:
+
+-include models/model.mk
+
+# CONTENT STAMPS
+# A stage depends on a stamp that holds the hashes of its inputs. The stamp
+# is rewritten only when a hash changes, so a stage reruns when the content
+# of an input changes and never for a new date alone.
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+define timed
+	@mkdir -p $(SLICE)/logs
+	/usr/bin/time -f "$(1): %e s wall, %U s user, $(2) threads" -a -o $(SLICE)/logs/times.log \
+		timeout $(STAGE_TIMEOUT) $(3) > $(SLICE)/logs/$(1).log 2>&1
+endef
+
+# CELL LIST
+$(KIT)/inputs.sha: FORCE
+	$(call content_stamp,$@,scripts/celllist.tcl)
+
+$(KIT)/removed_cells.txt: $(KIT)/inputs.sha
+	tclsh scripts/celllist.tcl strip $(PLATFORM_DIR) $(KIT)
+
+BANNED_CASES := tests/cases/celllist
+
+celllist-test: $(KIT)/removed_cells.txt
+	tclsh scripts/celllist.tcl report $(BANNED_CASES)/clean_netlist.v
+	tclsh scripts/celllist.tcl report $(BANNED_CASES)/banned_netlist.v > $(KIT)/banned_case.log; test $$? -eq 1
+	grep -q '^celllist: 1 banned of' $(KIT)/banned_case.log
+
+# SLICE
+SLICE_RTL := $(sort $(wildcard rtl/lib/*.v)) $(sort $(wildcard rtl/slice/*.v))
+SLICE_SDC := constraints/xbar_slice.sdc
+SLICE_SETUP := flow/xbar_slice/setup.tcl
+SLICE_ENV := env FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow DESIGN_DIR=flow/xbar_slice \
+	KIT_DIR=$(KIT) BUILD_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC)
+SLICE_OPENROAD := $(SLICE_ENV) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+
+synth-slice: $(SLICE)/1_synth.v
+floorplan-slice: $(SLICE)/2_floorplan.odb
+gpl-slice: $(SLICE)/3_1_gpl.odb
+place-slice: $(SLICE)/3_place.odb
+
+$(SLICE)/synth.sha: FORCE
+	$(call content_stamp,$@,$(SLICE_RTL) flow/lib/synth.tcl $(SLICE_SETUP) $(KIT)/removed_cells.txt)
+
+$(SLICE)/1_synth.v: $(SLICE)/synth.sha $(KIT)/removed_cells.txt
+	$(call timed,1_synth,1,$(SLICE_ENV) VERILOG_FILES="$(SLICE_RTL)" $(YOSYS) -c flow/lib/synth.tcl)
+	tclsh scripts/celllist.tcl report $@ | tee $(SLICE)/reports/1_synth_banned.rpt
+
+$(SLICE)/floorplan.sha: FORCE $(SLICE)/1_synth.v
+	$(call content_stamp,$@,$(SLICE)/1_synth.v $(SLICE_SDC) $(SLICE_SETUP) flow/xbar_slice/floorplan.tcl \
+		flow/lib/load.tcl flow/lib/scan.tcl flow/lib/floorplan.tcl)
+
+$(SLICE)/2_floorplan.odb: $(SLICE)/floorplan.sha
+	$(call timed,2_floorplan,$(THREADS),$(SLICE_OPENROAD) flow/lib/floorplan.tcl)
+
+$(SLICE)/gpl.sha: FORCE $(SLICE)/2_floorplan.odb
+	$(call content_stamp,$@,$(SLICE)/2_floorplan.odb $(SLICE_SDC) $(SLICE_SETUP) \
+		flow/lib/load.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/lib/buffer_tree.tcl flow/lib/global_place.tcl)
+
+$(SLICE)/3_1_gpl.odb: $(SLICE)/gpl.sha
+	$(call timed,3_1_gpl,$(THREADS),$(SLICE_OPENROAD) flow/lib/global_place.tcl)
+
+$(SLICE)/place.sha: FORCE $(SLICE)/3_1_gpl.odb
+	$(call content_stamp,$@,$(SLICE)/3_1_gpl.odb $(SLICE_SDC) $(SLICE_SETUP) \
+		flow/lib/load.tcl flow/lib/report.tcl flow/lib/detail_place.tcl)
+
+$(SLICE)/3_place.odb: $(SLICE)/place.sha
+	$(call timed,3_place,$(THREADS),$(SLICE_OPENROAD) flow/lib/detail_place.tcl)
+	tclsh scripts/celllist.tcl report $@ | tee $(SLICE)/reports/3_place_banned.rpt
+
+# SLICE VIEWS FOR THE TOP
+# The views are written one corner a session, from the SDC without its
+# driving cell, which would otherwise be counted into every arc.
+SLICE_VIEWS := $(SLICE)/abstract/xbar_slice.lef \
+	$(foreach corner,ss tt ff,$(SLICE)/abstract/xbar_slice_$(corner).lib)
+
+abstract-slice: $(SLICE_VIEWS)
+
+$(SLICE)/abstract.sdc: $(SLICE_SDC)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+$(SLICE)/abstract.sha: FORCE $(SLICE)/3_place.odb $(SLICE)/abstract.sdc
+	$(call content_stamp,$@,$(SLICE)/3_place.odb $(SLICE)/abstract.sdc $(SLICE_SETUP) flow/lib/load.tcl flow/lib/abstract.tcl)
+
+$(SLICE)/abstract/xbar_slice_%.lib: $(SLICE)/abstract.sha
+	$(call timed,abstract_$*,2,$(SLICE_ENV) CORNER=$(shell echo $* | tr a-z A-Z) SIGNOFF_MODE=func \
+		ABSTRACT_SDC=$(SLICE)/abstract.sdc $(OPENROAD) -no_init -no_splash -threads 2 -exit flow/lib/abstract.tcl)
+
+$(SLICE)/abstract/xbar_slice.lef: $(SLICE)/abstract/xbar_slice_ss.lib
+
+# FLOORPLAN AND SCAN TARGETS
+# The case first spoils the placed slice and must fail; the slice itself
+# must then pass.
+FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan/*.tcl))
+CHECK_FLOORPLAN := $(SLICE_ENV) CHECK_DB=$(SLICE)/3_place.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan-slice: $(SLICE)/3_place.odb
+	@mkdir -p $(SLICE)/reports
+	for case in $(FLOORPLAN_CASES); do \
+		CHECK_CASE=$$case $(CHECK_FLOORPLAN) > $(SLICE)/reports/check_floorplan_$$(basename $$case .tcl).rpt 2>&1; \
+		if [ $$? -ne 1 ]; then echo "case $$case did not fail"; exit 1; fi; \
+		grep -q '^check_floorplan: [1-9][0-9]* failed' $(SLICE)/reports/check_floorplan_$$(basename $$case .tcl).rpt || exit 1; \
+		grep '^FAIL' $(SLICE)/reports/check_floorplan_$$(basename $$case .tcl).rpt; \
+	done
+	$(CHECK_FLOORPLAN) 2>&1 | grep -v '^\[INFO ODB' | tee $(SLICE)/reports/check_floorplan.rpt
+
+# LAYOUT PICTURE
+image-slice: runs/xbar_slice_place.png
+
+$(SLICE)/xbar_slice_place.png: $(SLICE)/3_place.odb flow/lib/image.tcl
+	QT_QPA_PLATFORM=offscreen $(SLICE_ENV) IMAGE_DB=$< IMAGE_FILE=$@ \
+		$(OPENROAD) -no_init -no_splash -exit flow/lib/image.tcl > $(SLICE)/logs/image.log 2>&1
+
+runs/xbar_slice_place.png: $(SLICE)/xbar_slice_place.png
+	cp $< $@
