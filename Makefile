@@ -90,23 +90,101 @@ $(SLICE)/3_place.odb: $(SLICE)/place.sha
 	$(call timed,3_place,$(THREADS),$(SLICE_OPENROAD) flow/lib/detail_place.tcl)
 	tclsh scripts/celllist.tcl report $@ | tee $(SLICE)/reports/3_place_banned.rpt
 
+# SLICE CLOCK TREE AND ROUTING
+# The repair stages load the slow and the fast corner together.
+ROUTE_THREADS ?= 6
+SLICE_REPAIR_OPENROAD := $(SLICE_ENV) CORNERS="SS FF" $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit
+
+.PHONY: cts-slice grt-slice route-slice final-slice gds-slice image-route-slice
+cts-slice: $(SLICE)/4_cts.odb
+grt-slice: $(SLICE)/5_1_grt.odb
+route-slice: $(SLICE)/5_3_fill.odb
+gds-slice: $(SLICE)/6_final.gds
+
+$(SLICE)/cts.sha: FORCE $(SLICE)/3_place.odb
+	$(call content_stamp,$@,$(SLICE)/3_place.odb $(SLICE_SDC) $(SLICE_SETUP) flow/xbar_slice/clock.tcl \
+		flow/lib/load.tcl flow/lib/report.tcl flow/lib/repair.tcl flow/lib/clock_tree.tcl)
+
+$(SLICE)/4_cts.odb: $(SLICE)/cts.sha
+	$(call timed,4_cts,$(ROUTE_THREADS),$(SLICE_REPAIR_OPENROAD) flow/lib/clock_tree.tcl)
+	tclsh scripts/celllist.tcl report $(SLICE)/4_cts.v | tee $(SLICE)/reports/4_cts_banned.rpt
+
+$(SLICE)/grt.sha: FORCE $(SLICE)/4_cts.odb
+	$(call content_stamp,$@,$(SLICE)/4_cts.odb $(SLICE_SDC) $(SLICE_SETUP) \
+		flow/lib/load.tcl flow/lib/report.tcl flow/lib/repair.tcl flow/lib/global_route.tcl)
+
+$(SLICE)/5_1_grt.odb: $(SLICE)/grt.sha
+	$(call timed,5_1_grt,$(ROUTE_THREADS),$(SLICE_REPAIR_OPENROAD) flow/lib/global_route.tcl)
+
+$(SLICE)/route.sha: FORCE $(SLICE)/5_1_grt.odb
+	$(call content_stamp,$@,$(SLICE)/5_1_grt.odb $(SLICE_SETUP) flow/lib/load.tcl flow/lib/detail_route.tcl)
+
+$(SLICE)/5_3_fill.odb: $(SLICE)/route.sha
+	$(call timed,5_2_route,$(ROUTE_THREADS),$(SLICE_ENV) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/lib/detail_route.tcl)
+
+$(SLICE)/final.sha: FORCE $(SLICE)/5_3_fill.odb
+	$(call content_stamp,$@,$(SLICE)/5_3_fill.odb $(SLICE_SDC) $(SLICE_SETUP) \
+		flow/lib/load.tcl flow/lib/report.tcl flow/lib/final.tcl)
+
+$(SLICE)/6_final.odb: $(SLICE)/final.sha
+	$(call timed,6_final,$(ROUTE_THREADS),$(SLICE_REPAIR_OPENROAD) flow/lib/final.tcl)
+	tclsh scripts/celllist.tcl report $(SLICE)/6_final.v | tee $(SLICE)/reports/6_final_banned.rpt
+
+$(SLICE)/6_final.def $(SLICE)/6_final.v $(SLICE)/6_final.spef: $(SLICE)/6_final.odb
+
+# GDS
+# KLayout reads the DEF with the LEFs named in the technology file, whose
+# paths count from the DEF's folder. The register files have no layout, so
+# their cells stay empty in the GDS.
+SLICE_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(wildcard $(KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(KIT)/macros/fakeregfile_128x64.lef $(KIT)/macros/fakeregfile_64x64.lef
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SLICE)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(KIT)/removed_cells.txt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(SLICE_LEFS) --reference-dir $(SLICE)
+
+$(SLICE)/6_final.gds: $(SLICE)/6_final.def $(SLICE)/klayout.lyt
+	$(call timed,6_gds,1,env GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=xbar_slice \
+		-rd in_def=$(SLICE)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+		-rd out_file=$@ -rd tech_file=$(SLICE)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py)
+
+# ROUTED LAYOUT PICTURE
+image-route-slice: runs/xbar_slice_route.png
+
+$(SLICE)/xbar_slice_route.png: $(SLICE)/6_final.odb flow/lib/image.tcl
+	QT_QPA_PLATFORM=offscreen $(SLICE_ENV) IMAGE_DB=$< IMAGE_FILE=$@ \
+		$(OPENROAD) -no_init -no_splash -exit flow/lib/image.tcl > $(SLICE)/logs/image_route.log 2>&1
+
+runs/xbar_slice_route.png: $(SLICE)/xbar_slice_route.png
+	cp $< $@
+
 # SLICE VIEWS FOR THE TOP
 # The views are written one corner a session, from the SDC without its
-# driving cell, which would otherwise be counted into every arc.
+# driving cell, which would otherwise be counted into every arc. They come
+# from the routed slice with its extracted parasitics; ABSTRACT_STAGE =
+# 3_place gives early views from the placed slice instead.
+ABSTRACT_STAGE ?= 6_final
 SLICE_VIEWS := $(SLICE)/abstract/xbar_slice.lef \
 	$(foreach corner,ss tt ff,$(SLICE)/abstract/xbar_slice_$(corner).lib)
 
 abstract-slice: $(SLICE_VIEWS)
 
+final-slice: $(SLICE)/6_final.gds $(SLICE_VIEWS) runs/xbar_slice_route.png
+
 $(SLICE)/abstract.sdc: $(SLICE_SDC)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
-$(SLICE)/abstract.sha: FORCE $(SLICE)/3_place.odb $(SLICE)/abstract.sdc
-	$(call content_stamp,$@,$(SLICE)/3_place.odb $(SLICE)/abstract.sdc $(SLICE_SETUP) flow/lib/load.tcl flow/lib/abstract.tcl)
+ABSTRACT_INPUTS := $(SLICE)/$(ABSTRACT_STAGE).odb $(if $(filter 6_final,$(ABSTRACT_STAGE)),$(SLICE)/6_final.spef)
+
+$(SLICE)/abstract.sha: FORCE $(ABSTRACT_INPUTS) $(SLICE)/abstract.sdc
+	$(call content_stamp,$@,$(ABSTRACT_INPUTS) $(SLICE)/abstract.sdc $(SLICE_SETUP) flow/lib/load.tcl flow/lib/abstract.tcl)
 
 $(SLICE)/abstract/xbar_slice_%.lib: $(SLICE)/abstract.sha
 	$(call timed,abstract_$*,2,$(SLICE_ENV) CORNER=$(shell echo $* | tr a-z A-Z) SIGNOFF_MODE=func \
-		ABSTRACT_SDC=$(SLICE)/abstract.sdc $(OPENROAD) -no_init -no_splash -threads 2 -exit flow/lib/abstract.tcl)
+		ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_SDC=$(SLICE)/abstract.sdc \
+		$(OPENROAD) -no_init -no_splash -threads 2 -exit flow/lib/abstract.tcl)
 
 $(SLICE)/abstract/xbar_slice.lef: $(SLICE)/abstract/xbar_slice_ss.lib
 
@@ -135,3 +213,11 @@ $(SLICE)/xbar_slice_place.png: $(SLICE)/3_place.odb flow/lib/image.tcl
 
 runs/xbar_slice_place.png: $(SLICE)/xbar_slice_place.png
 	cp $< $@
+
+# TOP
+-include flow/xbar/xbar.mk
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

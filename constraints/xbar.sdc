@@ -85,10 +85,10 @@ set_output_delay {*}$reg_clock -max $register_budget $register_outputs
 set_output_delay {*}$reg_clock -min 0 $register_outputs
 
 # SCAN
-# Chains 0 to 21 run on core_clk, chain 22 on reg_clk
+# Chains 0 to 29 run on core_clk, chain 30 on reg_clk
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 22} {incr chain} {
+for {set chain 0} {$chain < 30} {incr chain} {
     lappend core_scan_inputs "scan_in\[$chain\]"
     lappend core_scan_outputs "scan_out\[$chain\]"
 }
@@ -100,10 +100,10 @@ set_output_delay {*}$core_clock -max $core_scan_budget [get_ports $core_scan_out
 set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_outputs]
 
 set reg_scan_budget [expr {0.4 * $reg_period}]
-set_input_delay {*}$reg_clock -max $reg_scan_budget [get_ports {scan_in[22]}]
-set_input_delay {*}$reg_clock -min 0 [get_ports {scan_in[22]}]
-set_output_delay {*}$reg_clock -max $reg_scan_budget [get_ports {scan_out[22]}]
-set_output_delay {*}$reg_clock -min 0 [get_ports {scan_out[22]}]
+set_input_delay {*}$reg_clock -max $reg_scan_budget [get_ports {scan_in[30]}]
+set_input_delay {*}$reg_clock -min 0 [get_ports {scan_in[30]}]
+set_output_delay {*}$reg_clock -max $reg_scan_budget [get_ports {scan_out[30]}]
+set_output_delay {*}$reg_clock -min 0 [get_ports {scan_out[30]}]
 
 if {$mode eq "flow"} {
     set_input_delay {*}$core_clock -max $core_scan_budget [get_ports scan_en]

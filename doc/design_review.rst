@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the case that failed, how much it matters, what
 changed in the plan, and the bench run or flow run that covers it. Rows R1 to
 R7 came from the first pass over the plan. Rows S1 to S5 are further cases in
-the slice's ordering, the return path, the arbiter and the resets.
+the slice's ordering, the return path, the arbiter and the resets. Row S6 came
+from the first synthesis, and rows S7 and S8 from the protocol models.
 
 .. list-table::
    :header-rows: 1
@@ -111,3 +112,26 @@ the slice's ordering, the return path, the arbiter and the resets.
      - Both edges of each reset are synchronized in its own domain, so the
        reset is timed like any other path
      - Timing sign-off of the reset paths, from slice placement on
+   * - S6
+     - The slice's first synthesis gave 4,555 flops, so its two planned chains
+       would hold about 2,280 flops each, over the limit of 2,000
+     - Medium
+     - Three chains per slice, so the top has 31 scan ports: chains 3t to
+       3t+2 in slice t, 24 to 29 in the spine on ``core_clk``, 30 on
+       ``reg_clk``
+     - Scan-target check on the placed slice, scan shift simulation
+   * - S7
+     - A head checked while the tracker is full loses its round-robin turn,
+       so two clusters can take every entry as it frees and a third waits
+       without bound
+     - High
+     - A head is picked only when a tracker entry and a buffer slot of its
+       kind remain after the command already in the pick register
+     - Pipeline model; bench run that floods one target from several clusters
+   * - S8
+     - A line released in the cycle in which a held command's wait mask is
+       written stays in the mask, and the command and everything behind it
+       wait for ever
+     - High
+     - A releasing entry is cleared from a wait mask written in the same cycle
+     - Pipeline model, bench ``collide``

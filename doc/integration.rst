@@ -33,11 +33,11 @@ clock gate with no logic in between.
      - in
      - Scan shift enable; also the test enable of every clock gate
    * - ``scan_in``
-     - 2
+     - 3
      - in
      - Scan chain inputs
    * - ``scan_out``
-     - 2
+     - 3
      - out
      - Scan chain outputs
    * - ``bus_valid``

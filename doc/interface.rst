@@ -240,16 +240,16 @@ Register port and scan
      - in
      - Scan test mode; resets follow their pins
    * - ``scan_in``
-     - 23
+     - 31
      - in
      - Scan chain inputs
    * - ``scan_out``
-     - 23
+     - 31
      - out
      - Scan chain outputs
 
-Chains 2t and 2t+1 run through slice t. Chains 16 to 21 run through the
-spine's ``core_clk`` flops and chain 22 through its ``reg_clk`` flops. The
+Chains 3t to 3t+2 run through slice t. Chains 24 to 29 run through the
+spine's ``core_clk`` flops and chain 30 through its ``reg_clk`` flops. The
 register port, the resets, ``reg_clk`` and the scan ports sit on the west
 edge.
 
@@ -471,9 +471,10 @@ Where requests meet
        at most the reads already open when it was picked
    * - Several clusters to one target
      - Commands are granted one a cycle on the command bus and picked in the
-       slice by round-robin among clusters whose head is not held. A head is
-       picked only when a tracker entry and a buffer slot of its kind remain
-       free, so every cluster gets its turn when the tracker is full
+       slice among clusters whose head is not held, by one round-robin turn
+       for reads and one for writes, which alternate. A head is picked only
+       when a tracker entry and a buffer slot of its kind remain free, so every
+       cluster gets its turn when the tracker is full
    * - Several slices pulling from one cluster
      - The cluster's pull arbiter chooses round-robin among the slices and
        sends one pull at a time; bursts follow in pull order

@@ -259,9 +259,11 @@ every command it is sent.
 Pick
 ~~~~
 
-The pick register loads one command per cycle, chosen round-robin after the
-last pick among the clusters whose head is a candidate. A head is a candidate
-when all of these hold:
+The pick register loads one command per cycle. Reads and writes have their
+own round-robin pointers. Among the candidate heads, the read turn picks the
+next reading cluster after its pointer and the write turn the next writing
+cluster after its own, and the two turns alternate when both have a
+candidate. A head is a candidate when all of these hold:
 
 - it is valid, or the bus command of this cycle lands in it (the bypass),
 - it is not held, or it is held with an empty wait mask,
@@ -275,6 +277,13 @@ no free entry loses its turn, and a cluster can wait without bound while
 others take every entry as it frees. The free counts are kept in registers,
 so the condition adds only a compare per head to the pick. The check then
 always finds the entry and slot it needs.
+
+The separate turns come from a directed flood test of the slice. With one
+pointer shared by reads and writes, writes picked while the read buffer is
+full leave the pointer on the writing cluster, and every freed read slot then
+goes to the lowest-numbered reader, so a reader further on waits without
+bound. With a pointer for each kind, a waiting head is reached within seven
+other picks of its own kind.
 
 Line check and held commands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -595,15 +604,15 @@ on the west edge, and the scan ports are declared in the RTL.
      - Where
      - Clock
      - Flops (planned)
-   * - 2t, 2t+1
-     - Slice t, two chains
+   * - 3t to 3t+2
+     - Slice t, three chains
      - ``core_clk``
-     - About 3,600 per slice, about 1,800 per chain
-   * - 16 to 21
+     - 4,555 per slice after synthesis, about 1,520 per chain
+   * - 24 to 29
      - Spine
      - ``core_clk``
-     - About 9,700, about 1,620 per chain
-   * - 22
+     - About 9,500, about 1,590 per chain
+   * - 30
      - Spine register crossing
      - ``reg_clk``
      - About 50
@@ -795,9 +804,11 @@ to about 9,700: return buffers 2 x 8 x 2 x 137 = 4,384, cluster read buffers
 8 x 2 x 137 = 2,192, write-bus and command ports about 2,100, arbiter and
 counters about 1,000. With their selects they alone approach 17,000 cells, so
 we expect about 20,000 and correct the figure after the first synthesis. The
-scan chain counts follow from these flops and the limit of 2,000 per chain: two
-chains per slice (about 1,800 each), and six on ``core_clk`` in the spine,
-since five would be full with no margin.
+scan chain counts follow from these flops and the limit of 2,000 per chain.
+The plan gave the slice two chains for about 3,600 flops. The first synthesis
+gave 4,555 flops at 20 tracker entries, which would put about 2,280 on each of
+two chains, so the slice has three chains of about 1,520. The spine has six on
+``core_clk``, since five would be full with no margin.
 
 Tracker and buffers
 ~~~~~~~~~~~~~~~~~~~
@@ -965,8 +976,9 @@ The bounds that the bench checks:
   pull and target round trip (about 40 cycles) and for the return stream's
   backlog (at most 16 reads, 128 cycles), about 500 cycles in all.
 - In a flood of one target from several clusters, every cluster keeps being
-  served. The round-robin pick reaches a waiting head within 7 other picks,
-  and each pick needs one entry to free.
+  served. The pick reaches a waiting head within 7 other picks of its own
+  kind, with at most one pick of the other kind between two of them, and
+  each pick needs one entry to free.
 
 Protocol models
 ---------------

@@ -286,9 +286,9 @@ module xbar (
     input  wire         scan_en,
     input  wire         test_mode,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [22:0]  scan_in,
+    input  wire [30:0]  scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output wire [22:0]  scan_out
+    output wire [30:0]  scan_out
 );
 
     wire [7:0]    slice_rst_n;
@@ -891,8 +891,8 @@ module xbar (
         .core_clk       (core_clk),
         .core_rst_n     (slice_rst_n[0]),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[1:0]),
-        .scan_out       (scan_out[1:0]),
+        .scan_in        (scan_in[2:0]),
+        .scan_out       (scan_out[2:0]),
         .bus_valid      (bus_valid[0]),
         .bus_cluster    (bus_cluster),
         .bus_data       (bus_data),
@@ -933,8 +933,8 @@ module xbar (
         .core_clk       (core_clk),
         .core_rst_n     (slice_rst_n[1]),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[3:2]),
-        .scan_out       (scan_out[3:2]),
+        .scan_in        (scan_in[5:3]),
+        .scan_out       (scan_out[5:3]),
         .bus_valid      (bus_valid[1]),
         .bus_cluster    (bus_cluster),
         .bus_data       (bus_data),
@@ -975,8 +975,8 @@ module xbar (
         .core_clk       (core_clk),
         .core_rst_n     (slice_rst_n[2]),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[5:4]),
-        .scan_out       (scan_out[5:4]),
+        .scan_in        (scan_in[8:6]),
+        .scan_out       (scan_out[8:6]),
         .bus_valid      (bus_valid[2]),
         .bus_cluster    (bus_cluster),
         .bus_data       (bus_data),
@@ -1017,8 +1017,8 @@ module xbar (
         .core_clk       (core_clk),
         .core_rst_n     (slice_rst_n[3]),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[7:6]),
-        .scan_out       (scan_out[7:6]),
+        .scan_in        (scan_in[11:9]),
+        .scan_out       (scan_out[11:9]),
         .bus_valid      (bus_valid[3]),
         .bus_cluster    (bus_cluster),
         .bus_data       (bus_data),
@@ -1059,8 +1059,8 @@ module xbar (
         .core_clk       (core_clk),
         .core_rst_n     (slice_rst_n[4]),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[9:8]),
-        .scan_out       (scan_out[9:8]),
+        .scan_in        (scan_in[14:12]),
+        .scan_out       (scan_out[14:12]),
         .bus_valid      (bus_valid[4]),
         .bus_cluster    (bus_cluster),
         .bus_data       (bus_data),
@@ -1101,8 +1101,8 @@ module xbar (
         .core_clk       (core_clk),
         .core_rst_n     (slice_rst_n[5]),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[11:10]),
-        .scan_out       (scan_out[11:10]),
+        .scan_in        (scan_in[17:15]),
+        .scan_out       (scan_out[17:15]),
         .bus_valid      (bus_valid[5]),
         .bus_cluster    (bus_cluster),
         .bus_data       (bus_data),
@@ -1143,8 +1143,8 @@ module xbar (
         .core_clk       (core_clk),
         .core_rst_n     (slice_rst_n[6]),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[13:12]),
-        .scan_out       (scan_out[13:12]),
+        .scan_in        (scan_in[20:18]),
+        .scan_out       (scan_out[20:18]),
         .bus_valid      (bus_valid[6]),
         .bus_cluster    (bus_cluster),
         .bus_data       (bus_data),
@@ -1185,8 +1185,8 @@ module xbar (
         .core_clk       (core_clk),
         .core_rst_n     (slice_rst_n[7]),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[15:14]),
-        .scan_out       (scan_out[15:14]),
+        .scan_in        (scan_in[23:21]),
+        .scan_out       (scan_out[23:21]),
         .bus_valid      (bus_valid[7]),
         .bus_cluster    (bus_cluster),
         .bus_data       (bus_data),
@@ -1224,7 +1224,7 @@ module xbar (
     );
 
     // SPINE SCAN CHAINS
-    // Tied low until scan insertion stitches chains 16 to 22 through the spine's flops.
-    assign scan_out[22:16] = 7'd0;
+    // Tied low until scan insertion stitches chains 24 to 30 through the spine's flops.
+    assign scan_out[30:24] = 7'd0;
 
 endmodule

@@ -5,8 +5,8 @@ module xbar_slice #(
     input  wire          core_clk,
     input  wire          core_rst_n,
     input  wire          scan_en,
-    input  wire [1:0]    scan_in,
-    output wire [1:0]    scan_out,
+    input  wire [2:0]    scan_in,
+    output wire [2:0]    scan_out,
 
     input  wire          bus_valid,
     input  wire [2:0]    bus_cluster,
@@ -73,8 +73,12 @@ module xbar_slice #(
     wire [TRACKER_DEPTH-1:0]    free_entry;
     wire [4:0]                  free_entry_index;
     wire [3:0]                  free_slot_index;
-    wire                        write_space;
+    wire [5:0]                  entries_free;
     wire [15:0]                 slot_free;
+    wire [4:0]                  read_slots_free;
+    wire [3:0]                  write_slots_free;
+    wire                        read_room;
+    wire                        write_room;
 
     wire [4:0]                  response_index;
     wire [1:0]                  response_code;
@@ -159,6 +163,8 @@ module xbar_slice #(
         .bus_cluster   (bus_cluster),
         .bus_data      (bus_data),
         .head_blocked  (head_blocked),
+        .read_room     (read_room),
+        .write_room    (write_room),
         .consume       (allocate),
         .pick_valid    (pick_valid),
         .pick_cluster  (pick_cluster),
@@ -186,8 +192,12 @@ module xbar_slice #(
         .entry_write      (entry_write),
         .entry_lines      (entry_lines),
         .entry_release    (entry_release),
-        .write_space      (write_space),
+        .entries_free     (entries_free),
         .slot_free        (slot_free),
+        .read_slots_free  (read_slots_free),
+        .write_slots_free (write_slots_free),
+        .read_room        (read_room),
+        .write_room       (write_room),
         .head_blocked     (head_blocked),
         .allocate         (allocate),
         .free_entry       (free_entry),
@@ -232,6 +242,7 @@ module xbar_slice #(
         .entry_write           (entry_write),
         .entry_lines           (entry_lines),
         .entry_release         (entry_release),
+        .entries_free          (entries_free),
         .write_command_valid   (write_command_valid),
         .write_command_index   (write_command_index),
         .write_command_pop     (write_command_pop),
@@ -253,7 +264,7 @@ module xbar_slice #(
         .allocate_cluster    (pick_cluster),
         .allocate_tag        (pick_data[56:51]),
         .allocate_beats      (pick_data[59:57]),
-        .write_space         (write_space),
+        .write_slots_free    (write_slots_free),
         .pull_valid          (pull_valid),
         .pull_cluster        (pull_cluster),
         .pull_tag            (pull_tag),
@@ -290,6 +301,7 @@ module xbar_slice #(
         .allocate_cluster      (pick_cluster),
         .allocate_tag          (pick_data[56:51]),
         .slot_free             (slot_free),
+        .read_slots_free       (read_slots_free),
         .response_index        (response_index),
         .response_code         (response_code),
         .response_write        (response_write),
@@ -318,6 +330,6 @@ module xbar_slice #(
 
     // SCAN
     // The chains are stitched after synthesis.
-    assign scan_out = 2'b00;
+    assign scan_out = 3'b000;
 
 endmodule

@@ -16,8 +16,12 @@ module xbar_slice_check #(
     input  wire [TRACKER_DEPTH-1:0]    entry_write,
     input  wire [33*TRACKER_DEPTH-1:0] entry_lines,
     input  wire [TRACKER_DEPTH-1:0]    entry_release,    // entries that stop holding their line now
-    input  wire                        write_space,
+    input  wire [5:0]                  entries_free,
     input  wire [15:0]                 slot_free,
+    input  wire [4:0]                  read_slots_free,
+    input  wire [3:0]                  write_slots_free,
+    output wire                        read_room,        // a read may be picked now
+    output wire                        write_room,       // a write may be picked now
     output wire [7:0]                  head_blocked,
     output wire                        allocate,
     output wire [TRACKER_DEPTH-1:0]    free_entry,
@@ -118,15 +122,26 @@ module xbar_slice_check #(
 
     wire conflict = pick_valid & ((|entry_conflict) | (|head_conflict));
 
+    // ROOM FOR THE NEXT PICK
+    // The command in the pick register is counted as if it allocates, so a command is picked
+    // only when its entry and slot are certain at its check. A check that stalled for room
+    // would hand the next free entry to whichever cluster the rotation had reached.
+    wire pick_read = pick_valid & ~pick_write;
+    wire pick_takes_write = pick_valid & pick_write;
+    wire entry_room = pick_valid ? (|entries_free[5:1]) : (|entries_free);
+    wire read_slot_room = pick_read ? (|read_slots_free[4:1]) : (|read_slots_free);
+    wire write_slot_room = pick_takes_write ? (|write_slots_free[3:1]) : (|write_slots_free);
+
+    assign read_room = entry_room & read_slot_room;
+    assign write_room = entry_room & write_slot_room;
+
     // RESOURCES
     wire [15:0] free_slot = lowest_slot(slot_free);
-    wire        have_entry = ~(&entry_valid);
-    wire        have_buffer = pick_write ? write_space : (|slot_free);
 
     assign free_entry = lowest_entry(~entry_valid);
     assign free_entry_index = entry_number(free_entry);
     assign free_slot_index = slot_number(free_slot);
-    assign allocate = pick_valid & ~conflict & have_entry & have_buffer;
+    assign allocate = pick_valid & ~conflict;
 
     // HOLD STATE
     wire [7:0] hold_onehot = conflict ? pick_onehot : 8'd0;

@@ -6,6 +6,8 @@ module xbar_slice_queue (
     input  wire [2:0]   bus_cluster,
     input  wire [63:0]  bus_data,
     input  wire [7:0]   head_blocked,      // held and still waiting
+    input  wire         read_room,         // an entry and a read slot remain for a new pick
+    input  wire         write_room,        // an entry and a write slot remain for a new pick
     input  wire         consume,           // the picked head leaves for the tracker
     output reg          pick_valid,
     output reg  [2:0]   pick_cluster,
@@ -25,7 +27,9 @@ module xbar_slice_queue (
     reg  [63:0] command_data;
     reg         refill_valid;
     reg  [2:0]  refill_cluster;
-    reg  [7:0]  rotate_mask;               // clusters after the last grant
+    reg  [7:0]  read_rotate_mask;          // clusters after the last read grant
+    reg  [7:0]  write_rotate_mask;         // clusters after the last write grant
+    reg         last_grant_write;
     reg  [7:0]  region_empty;
     reg  [63:0] head_choice;
     wire [63:0] memory_read_data;
@@ -144,11 +148,25 @@ module xbar_slice_queue (
     end
 
     // ROUND-ROBIN PICK
+    // An empty head is picked only through the bypass, so it takes the kind of the input command.
     wire [7:0] pick_onehot = pick_valid ? (8'd1 << pick_cluster) : 8'd0;
-    wire [7:0] candidate = (head_valid | bypass_onehot) & ~head_blocked & ~pick_onehot;
-    wire [7:0] candidate_after = candidate & rotate_mask;
-    wire [7:0] grant = (|candidate_after) ? lowest_one(candidate_after) : lowest_one(candidate);
-    wire       grant_valid = |candidate;
+    wire [7:0] head_kind_write = (head_valid & head_writes) | (~head_valid & {8{command_data[63]}});
+    wire [7:0] read_ready = ~head_kind_write & {8{read_room}};
+    wire [7:0] write_ready = head_kind_write & {8{write_room}};
+    wire [7:0] open_heads = (head_valid | bypass_onehot) & ~head_blocked & ~pick_onehot;
+
+    // Reads and writes rotate separately and alternate when both can be picked. With one
+    // rotation, writes picked while the read buffer is full would move the turn past the
+    // waiting reads, and the first read after each write would always go to the same cluster.
+    wire [7:0] read_candidate = open_heads & read_ready;
+    wire [7:0] write_candidate = open_heads & write_ready;
+    wire [7:0] read_after = read_candidate & read_rotate_mask;
+    wire [7:0] write_after = write_candidate & write_rotate_mask;
+    wire [7:0] read_grant = (|read_after) ? lowest_one(read_after) : lowest_one(read_candidate);
+    wire [7:0] write_grant = (|write_after) ? lowest_one(write_after) : lowest_one(write_candidate);
+    wire       grant_write = last_grant_write ? ~(|read_candidate) : (|write_candidate);
+    wire [7:0] grant = (write_grant & {8{grant_write}}) | (read_grant & {8{~grant_write}});
+    wire       grant_valid = (|read_candidate) | (|write_candidate);
     wire [2:0] grant_cluster = cluster_number(grant);
     wire       grant_from_input = |(grant & ~head_valid);
 
@@ -165,13 +183,21 @@ module xbar_slice_queue (
             pick_valid <= 1'b0;
             pick_cluster <= 3'd0;
             pick_data <= 64'd0;
-            rotate_mask <= 8'd0;
+            read_rotate_mask <= 8'd0;
+            write_rotate_mask <= 8'd0;
+            last_grant_write <= 1'b0;
         end else begin
             pick_valid <= grant_valid;
             if (grant_valid) begin
                 pick_cluster <= grant_cluster;
                 pick_data <= head_choice;
-                rotate_mask <= positions_above(grant);
+                last_grant_write <= grant_write;
+            end
+            if (grant_valid && grant_write) begin
+                write_rotate_mask <= positions_above(grant);
+            end
+            if (grant_valid && !grant_write) begin
+                read_rotate_mask <= positions_above(grant);
             end
         end
     end

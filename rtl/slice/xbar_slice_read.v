@@ -18,6 +18,7 @@ module xbar_slice_read #(
     input  wire [2:0]   allocate_cluster,
     input  wire [5:0]   allocate_tag,
     output wire [15:0]  slot_free,
+    output reg  [4:0]   read_slots_free,
 
     output wire [4:0]   response_index,
     output wire [1:0]   response_code,
@@ -224,6 +225,25 @@ module xbar_slice_read #(
 
     assign slot_free = ~slot_used;
 
+    // FREE SLOT COUNT
+    // A released slot is added a cycle late, as in the tracker's count.
+    reg        slot_released;
+    wire [4:0] slots_counted = read_slots_free + {4'd0, slot_released};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            slot_released <= 1'b0;
+            read_slots_free <= 5'd16;
+        end else begin
+            slot_released <= slot_release;
+            if (allocate_read) begin
+                read_slots_free <= slots_counted - 5'd1;
+            end else begin
+                read_slots_free <= slots_counted;
+            end
+        end
+    end
+
     // RESPONSE CODES
     always @(posedge clk) begin : code_update
         integer s;
@@ -373,6 +393,6 @@ module xbar_slice_read #(
         end
     end
 
-    assign holding = in_valid | (|slot_used) | job_waiting | current_valid | memory_valid | ret_valid | skid_valid;
+    assign holding = in_valid | (|slot_used) | job_waiting | current_valid | memory_valid | ret_valid | skid_valid | slot_released;
 
 endmodule

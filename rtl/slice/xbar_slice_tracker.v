@@ -37,6 +37,7 @@ module xbar_slice_tracker #(
     output wire [TRACKER_DEPTH-1:0]    entry_write,
     output wire [33*TRACKER_DEPTH-1:0] entry_lines,
     output wire [TRACKER_DEPTH-1:0]    entry_release,
+    output reg  [5:0]                  entries_free,
 
     input  wire                        write_command_valid,  // a write has all its data
     input  wire [4:0]                  write_command_index,
@@ -119,6 +120,29 @@ module xbar_slice_tracker #(
 
     assign entry_release = entry_holds & (done_onehot[TRACKER_DEPTH-1:0] | arrived_onehot[TRACKER_DEPTH-1:0]);
 
+    // FREE ENTRY COUNT
+    // Kept as a register for the pick, which must not wait for a count of the valid bits.
+    // Freed entries are added a cycle late to keep the response lookup off the count, so the
+    // count can be low for a cycle but never high.
+    localparam [5:0] ENTRY_COUNT = TRACKER_DEPTH;
+
+    reg  [1:0] entries_freed;              // entries freed in the last cycle
+    wire [5:0] entries_counted = entries_free + {4'd0, entries_freed};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            entries_freed <= 2'd0;
+            entries_free <= ENTRY_COUNT;
+        end else begin
+            entries_freed <= {1'b0, read_done} + {1'b0, completion_sent};
+            if (allocate) begin
+                entries_free <= entries_counted - 6'd1;
+            end else begin
+                entries_free <= entries_counted;
+            end
+        end
+    end
+
     // LOOKUPS
     assign response_write = entry_command[response_index][63];
     assign response_started = entry_started[response_index];
@@ -188,6 +212,6 @@ module xbar_slice_tracker #(
     assign write_command_pop = port_free & serve_write;
     assign write_command_sent = tg_cmd_valid & tg_cmd_ready & tg_cmd_data[63];
 
-    assign holding = (|entry_valid) | tg_cmd_valid | read_pending;
+    assign holding = (|entry_valid) | tg_cmd_valid | read_pending | (|entries_freed);
 
 endmodule

@@ -9,7 +9,7 @@ module xbar_slice_write (
     input  wire [2:0]    allocate_cluster,
     input  wire [5:0]    allocate_tag,
     input  wire [2:0]    allocate_beats,       // beats minus one
-    output wire          write_space,
+    output reg  [3:0]    write_slots_free,
 
     output reg           pull_valid,
     output reg  [2:0]    pull_cluster,
@@ -62,8 +62,6 @@ module xbar_slice_write (
     reg  [127:0] bus_choice;
     wire [63:0]  low_read_data;
     wire [63:0]  high_read_data;
-
-    assign write_space = (allocate_pointer ^ stream_pointer) != 4'b1000;
 
     // WRITE LIST
     always @(posedge clk) begin : list_update
@@ -183,6 +181,25 @@ module xbar_slice_write (
         end
     end
 
+    // FREE SLOT COUNT
+    // A released slot is added a cycle late, as in the tracker's count.
+    reg        slot_released;
+    wire [3:0] slots_counted = write_slots_free + {3'd0, slot_released};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            slot_released <= 1'b0;
+            write_slots_free <= 4'd8;
+        end else begin
+            slot_released <= stream_issue & stream_last;
+            if (allocate_write) begin
+                write_slots_free <= slots_counted - 4'd1;
+            end else begin
+                write_slots_free <= slots_counted;
+            end
+        end
+    end
+
     // COMMAND HAND-OFF
     assign write_command_valid = (command_pointer != data_pointer);
     assign write_command_index = list_index[command_pointer[2:0]];
@@ -273,6 +290,6 @@ module xbar_slice_write (
         end
     end
 
-    assign holding = (allocate_pointer != stream_pointer) | beat_valid | memory_valid | tg_wr_valid | skid_valid | pull_valid;
+    assign holding = (allocate_pointer != stream_pointer) | beat_valid | memory_valid | tg_wr_valid | skid_valid | pull_valid | slot_released;
 
 endmodule
