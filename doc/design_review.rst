@@ -126,8 +126,11 @@ from the first synthesis, and rows S7 and S8 from the protocol models.
        without bound
      - High
      - A head is picked only when a tracker entry and a buffer slot of its
-       kind remain after the command already in the pick register
-     - Pipeline model; bench run that floods one target from several clusters
+       kind remain after the command already in the pick register. Reads and
+       writes take separate round-robin turns, because with one shared pointer
+       a mixed flood still starved a reader
+     - Pipeline model; a directed flood of one target from three to eight
+       clusters, with and without writes, longest wait 72 cycles
    * - S8
      - A line released in the cycle in which a held command's wait mask is
        written stays in the mask, and the command and everything behind it
