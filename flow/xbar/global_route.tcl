@@ -1,0 +1,103 @@
+source $::env(FLOW_DIR)/lib/load.tcl
+source $::env(FLOW_DIR)/lib/report.tcl
+
+read_db $build/3_place.odb
+set_dont_use_cells
+read_sdc $::env(SDC_FILE)
+set_parasitics_model
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+# The platform's own adjustment, so that overflow is judged on stock
+# capacity. Ten extra iterations of about a minute each cleared the
+# spine's overflow, so the router is not given the default fifty.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+global_route -congestion_iterations 10 -allow_congestion -verbose \
+    -congestion_report_file $reports/5_1_grt_congestion.rpt
+
+# MIDDLE CROSSING
+# Every net whose route guide crosses the die's vertical centre line, by
+# layer and by the band it crosses in: the spine between the slice rows, or
+# the edge strip beyond a row.
+proc report_middle_crossing {file} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set middle_x [expr {[[$block getDieArea] xMax] / 2}]
+    set spine_bottom 0
+    set spine_top [[$block getDieArea] yMax]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box yMax] < $spine_top / 2} {
+            set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+        } else {
+            set spine_top [expr {min($spine_top, [$box yMin])}]
+        }
+    }
+
+    set crossings [dict create]
+    set nets [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set seen {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            if {[$box xMin] >= $middle_x || [$box xMax] <= $middle_x} {
+                continue
+            }
+            set layer [[$guide getLayer] getName]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$y >= $spine_bottom && $y <= $spine_top} {
+                set band spine
+            } elseif {$y > $spine_top} {
+                set band north
+            } else {
+                set band south
+            }
+            set key "$band $layer"
+            if {$key in $seen} {
+                continue
+            }
+            lappend seen $key
+            dict incr crossings $key
+            dict set nets [$net getName] 1
+        }
+    }
+
+    set channel [open $file w]
+    puts $channel [format "nets crossing x = %.2f um: %d" [expr {double($middle_x) / $dbu}] [dict size $nets]]
+    puts $channel [format "spine band %.2f to %.2f um" [expr {double($spine_bottom) / $dbu}] [expr {double($spine_top) / $dbu}]]
+    puts $channel [format "%-6s %-6s %8s %8s" band layer nets tracks]
+    foreach key [lsort [dict keys $crossings]] {
+        lassign $key band layer
+        set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+        set grid [$block findTrackGrid $tech_layer]
+        set tracks 0
+        if {$band eq "spine" && [$tech_layer getDirection] eq "HORIZONTAL"} {
+            foreach y [$grid getGridY] {
+                if {$y > $spine_bottom && $y < $spine_top} {
+                    incr tracks
+                }
+            }
+        }
+        puts $channel [format "%-6s %-6s %8d %8s" $band $layer [dict get $crossings $key] \
+            [expr {$tracks > 0 ? $tracks : "-"}]]
+    }
+    close $channel
+    puts [exec cat $file]
+}
+
+report_middle_crossing $reports/5_1_grt_middle.rpt
+
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+write_db $build/5_1_grt.odb
+
+# PICTURES
+# The congestion map needs the router's data from this session.
+if {[ord::openroad_gui_compiled]} {
+    gui::show "source $::env(DESIGN_DIR)/images.tcl" false
+}

@@ -1,0 +1,42 @@
+set design xbar
+set clock_port core_clk
+set clock_period 1250
+
+# LIBRARIES
+# Synthesis reads the slice as a black box from its RTL ports. The
+# physical stages read it as a macro from its placed abstract.
+set vt_list {LVT RVT SLVT}
+set primary_vt LVT
+if {[info commands yosys] ne ""} {
+    set macro_masters {}
+} else {
+    set macro_masters {xbar_slice}
+}
+set clock_gate_cell ICGx1_ASAP7_75t_R
+set dont_use_cells {DFFHQx4_ASAP7_75t_*}
+
+# FLOORPLAN
+set die_aspect 2.5         ;# width over height
+set slice_channel 8.0      ;# between neighbouring slices of a row
+set end_gap 8.0            ;# west of slices 0 and 4, east of slices 3 and 7
+set edge_strip 6.0         ;# target port buffers along the north and south edges
+set slice_halo 1.0
+set tap_distance 25
+
+# POWER GRID
+set m7_pitch 10.8
+set m8_pitch 21.6
+set m9_pitch 43.2
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+
+# PLACEMENT
+set place_density 0.60
+set tree_min_loads 200
+set tree_buffer BUFx8_ASAP7_75t_L
+set tree_max_fanout 24
+set slvt_share_limit 0.25
+set core_scan_chains {24 25 26 27 28 29}
+set reg_scan_chain 30
