@@ -211,6 +211,8 @@ package xbar_reference_pkg;
     longint stall_limit = 4000;
 
     xbar_transaction open [CLUSTERS][TAGS];
+    xbar_transaction second_use [CLUSTERS][TAGS];   // a tag the cluster reused while it was open
+    bit tag_reuse_allowed;
     int open_per_cluster [CLUSTERS];
     int open_count;
     xbar_transaction tracker_map [TARGETS][TRACKERS];
@@ -223,6 +225,12 @@ package xbar_reference_pkg;
     xbar_transaction delivering [CLUSTERS];
     longint command_valid_since [CLUSTERS];
     longint last_progress [CLUSTERS];
+    cluster_port_t cluster_waiting [CLUSTERS];
+    target_port_t target_waiting [TARGETS];
+    bit pull_waiting [CLUSTERS];
+    bit response_waiting [CLUSTERS];
+    bit command_waiting [TARGETS];
+    bit write_waiting [TARGETS];
 
     logic [127:0] memory [longint];
     longint version [longint];
@@ -261,6 +269,33 @@ package xbar_reference_pkg;
       return (longint'(target) << 33) | line;
     endfunction
 
+    // The open transaction of a cluster and tag that sent this command word
+    function xbar_transaction by_word(int c, int tag, logic [63:0] word);
+      if (second_use[c][tag] != null && second_use[c][tag].word == word && second_use[c][tag].target_edge < 0) begin
+        return second_use[c][tag];
+      end
+      return open[c][tag];
+    endfunction
+
+    // Beats of one read are contiguous, so a new response on a reused tag belongs to the transaction whose
+    // next beat the target has served with this data
+    function xbar_transaction responding(int c, cluster_port_t port);
+      xbar_transaction choice [2];
+      choice[0] = open[c][port.rd_tag];
+      choice[1] = second_use[c][port.rd_tag];
+      if (choice[1] == null) return choice[0];
+      if (delivering[c] != null && delivering[c].tag == int'(port.rd_tag)) return delivering[c];
+      for (int index = 0; index < 2; index++) begin
+        if (choice[index].write) begin
+          if (choice[index].completed_at_target && port.rd_data == '0) return choice[index];
+        end else if (choice[index].served > choice[index].delivered &&
+                     choice[index].served_data[choice[index].delivered] == port.rd_data) begin
+          return choice[index];
+        end
+      end
+      return choice[0];
+    endfunction
+
     function longint order_key(int cluster, int target, longint line);
       return (longint'(cluster) << 36) | (longint'(target) << 33) | line;
     endfunction
@@ -276,18 +311,23 @@ package xbar_reference_pkg;
       for (int c = 0; c < CLUSTERS; c++) begin
         for (int tag = 0; tag < TAGS; tag++) begin
           open[c][tag] = null;
+          second_use[c][tag] = null;
         end
         open_per_cluster[c] = 0;
         pulls[c].items.delete();
         delivering[c] = null;
         command_valid_since[c] = -1;
         last_progress[c] = edge_number;
+        pull_waiting[c] = 0;
+        response_waiting[c] = 0;
       end
       for (int t = 0; t < TARGETS; t++) begin
         for (int index = 0; index < TRACKERS; index++) begin
           tracker_map[t][index] = null;
         end
         target_writes[t].items.delete();
+        command_waiting[t] = 0;
+        write_waiting[t] = 0;
       end
       line_order.delete();
       open_reads.delete();
@@ -348,11 +388,53 @@ package xbar_reference_pkg;
       end
     endfunction
 
+    // VALID STABILITY
+
+    // A valid raised at a block output holds, with its payload, until the edge that transfers it
+    function void check_stable(cluster_ports_t cl, target_ports_t tg);
+      for (int c = 0; c < CLUSTERS; c++) begin
+        if (pull_waiting[c] && (!cl[c].wp_valid || cl[c].wp_tag != cluster_waiting[c].wp_tag)) begin
+          fail($sformatf("cl%0d_wp_ changed before its transfer: valid %0d tag %0d, was tag %0d", c, cl[c].wp_valid,
+                         cl[c].wp_tag, cluster_waiting[c].wp_tag));
+        end
+        if (response_waiting[c] && (!cl[c].rd_valid || cl[c].rd_data != cluster_waiting[c].rd_data ||
+                                    cl[c].rd_tag != cluster_waiting[c].rd_tag ||
+                                    cl[c].rd_last != cluster_waiting[c].rd_last ||
+                                    cl[c].rd_resp != cluster_waiting[c].rd_resp)) begin
+          fail($sformatf("cl%0d_rd_ changed before its transfer: valid %0d tag %0d last %0d, was tag %0d last %0d", c,
+                         cl[c].rd_valid, cl[c].rd_tag, cl[c].rd_last, cluster_waiting[c].rd_tag,
+                         cluster_waiting[c].rd_last));
+        end
+        pull_waiting[c] = cl[c].wp_valid && !cl[c].wp_ready;
+        response_waiting[c] = cl[c].rd_valid && !cl[c].rd_ready;
+        cluster_waiting[c] = cl[c];
+      end
+      for (int t = 0; t < TARGETS; t++) begin
+        if (command_waiting[t] && (!tg[t].cmd_valid || tg[t].cmd_data != target_waiting[t].cmd_data ||
+                                   tg[t].cmd_tag != target_waiting[t].cmd_tag)) begin
+          fail($sformatf("tg%0d_cmd_ changed before its transfer: valid %0d data %h tag %0d, was %h tag %0d", t,
+                         tg[t].cmd_valid, tg[t].cmd_data, tg[t].cmd_tag, target_waiting[t].cmd_data,
+                         target_waiting[t].cmd_tag));
+        end
+        if (write_waiting[t] && (!tg[t].wr_valid || tg[t].wr_data != target_waiting[t].wr_data ||
+                                 tg[t].wr_tag != target_waiting[t].wr_tag ||
+                                 tg[t].wr_last != target_waiting[t].wr_last)) begin
+          fail($sformatf("tg%0d_wr_ changed before its transfer: valid %0d tag %0d last %0d, was tag %0d last %0d", t,
+                         tg[t].wr_valid, tg[t].wr_tag, tg[t].wr_last, target_waiting[t].wr_tag,
+                         target_waiting[t].wr_last));
+        end
+        command_waiting[t] = tg[t].cmd_valid && !tg[t].cmd_ready;
+        write_waiting[t] = tg[t].wr_valid && !tg[t].wr_ready;
+        target_waiting[t] = tg[t];
+      end
+    endfunction
+
     // TRANSFERS AT ONE EDGE
 
     // Transfers are taken downstream first, so nothing is accepted in the edge that caused it
     function void observe(longint edge_now, cluster_ports_t cl, target_ports_t tg);
       edge_number = edge_now;
+      check_stable(cl, tg);
       note_valids(cl, tg);
       for (int c = 0; c < CLUSTERS; c++) begin
         if (cl[c].rd_valid && cl[c].rd_ready) cluster_response(c, cl[c]);
@@ -385,7 +467,7 @@ package xbar_reference_pkg;
       end
       for (int t = 0; t < TARGETS; t++) begin
         if (tg[t].cmd_valid) begin
-          entry = open[command_source(tg[t].cmd_data)][command_tag(tg[t].cmd_data)];
+          entry = by_word(command_source(tg[t].cmd_data), command_tag(tg[t].cmd_data), tg[t].cmd_data);
           if (entry != null && entry.target_edge < 0 && entry.target_valid_edge < 0) begin
             if (entry.word == tg[t].cmd_data) entry.target_valid_edge = edge_number;
           end
@@ -399,7 +481,7 @@ package xbar_reference_pkg;
       end
       for (int c = 0; c < CLUSTERS; c++) begin
         if (cl[c].rd_valid) begin
-          entry = open[c][cl[c].rd_tag];
+          entry = responding(c, cl[c]);
           if (entry != null && !entry.write && entry.delivered < entry.beats) begin
             if (entry.delivered_valid_edge[entry.delivered] < 0) begin
               entry.delivered_valid_edge[entry.delivered] = edge_number;
@@ -412,7 +494,10 @@ package xbar_reference_pkg;
     function void finish(xbar_transaction entry);
       entry.done = 1;
       entry.done_edge = edge_number;
-      open[entry.cluster][entry.tag] = null;
+      if (open[entry.cluster][entry.tag] == entry) begin
+        open[entry.cluster][entry.tag] = second_use[entry.cluster][entry.tag];
+      end
+      second_use[entry.cluster][entry.tag] = null;
       open_per_cluster[entry.cluster]--;
       open_count--;
     endfunction
@@ -420,7 +505,7 @@ package xbar_reference_pkg;
     function void cluster_response(int c, cluster_port_t port);
       xbar_transaction entry;
       int beat;
-      entry = open[c][port.rd_tag];
+      entry = responding(c, port);
       if (entry == null) begin
         fail($sformatf("cluster %0d received a response with tag %0d that has no open transaction", c, port.rd_tag));
         return;
@@ -476,7 +561,7 @@ package xbar_reference_pkg;
       longint key;
       int source;
       source = command_source(port.cmd_data);
-      entry = open[source][command_tag(port.cmd_data)];
+      entry = by_word(source, command_tag(port.cmd_data), port.cmd_data);
       if (entry == null || entry.target_edge >= 0 || entry.word != port.cmd_data) begin
         fail($sformatf("target %0d received command %h that no cluster has outstanding", t, port.cmd_data));
         return;
@@ -653,7 +738,7 @@ package xbar_reference_pkg;
       longint key;
       int tag;
       tag = command_tag(port.cmd_data);
-      if (open[c][tag] != null) begin
+      if (open[c][tag] != null && (!tag_reuse_allowed || second_use[c][tag] != null)) begin
         fail($sformatf("cluster %0d reused open tag %0d", c, tag));
         return;
       end
@@ -669,7 +754,8 @@ package xbar_reference_pkg;
       entry.command_valid_edge = command_valid_since[c];
       entry.command_edge = edge_number;
       command_valid_since[c] = -1;
-      open[c][tag] = entry;
+      if (open[c][tag] != null) second_use[c][tag] = entry;
+      else open[c][tag] = entry;
       open_per_cluster[c]++;
       open_count++;
       last_progress[c] = edge_number;
@@ -695,10 +781,12 @@ package xbar_reference_pkg;
     endfunction
 
     function string state(xbar_transaction entry);
-      return $sformatf({"%s: command edge %0d, pull edge %0d, %0d beats sent, target edge %0d, tracker %0d, ",
-                        "%0d served, %0d delivered"},
-                       entry.name(), entry.command_edge, entry.pull_edge, entry.write_beats, entry.target_edge,
-                       entry.tracker, entry.write ? int'(entry.completed_at_target) : entry.served, entry.delivered);
+      string progress;
+      progress = $sformatf("%0d beats sent, target edge %0d, tracker %0d, %0d served, %0d delivered",
+                           entry.write_beats, entry.target_edge, entry.tracker,
+                           entry.write ? int'(entry.completed_at_target) : entry.served, entry.delivered);
+      return $sformatf("%s: command edge %0d, pull edge %0d, %s", entry.name(), entry.command_edge, entry.pull_edge,
+                       progress);
     endfunction
 
     function void report_open(int most);
@@ -721,6 +809,9 @@ package xbar_reference_pkg;
             if (shown < 8) fail($sformatf("%s never completed", open[c][tag].name()));
             else errors++;
             shown++;
+          end
+          if (second_use[c][tag] != null) begin
+            fail($sformatf("%s on a reused tag never completed", second_use[c][tag].name()));
           end
         end
         if (pulls[c].items.size() != 0) fail($sformatf("cluster %0d has pulls left without data", c));

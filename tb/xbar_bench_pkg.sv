@@ -78,6 +78,7 @@ package xbar_bench_pkg;
     logic [1:0] read_resp [8];
     int received;
     int tag = -1;
+    xbar_request reuse_of;        // sent on the tag of this open request
     longint issue_edge = -1;
     longint done_edge = -1;
     bit done;
@@ -97,6 +98,8 @@ package xbar_bench_pkg;
     xbar_scoreboard board;
     xbar_request pending[$];
     xbar_request outstanding [TAGS];
+    xbar_request second_use [TAGS];
+    int reuse_lasts [TAGS];
     int outstanding_count;
     int free_tags[$];
     int tag_count = TAGS;
@@ -139,7 +142,9 @@ package xbar_bench_pkg;
       pending.delete();
       for (int tag = 0; tag < TAGS; tag++) begin
         if (outstanding[tag] != null) outstanding[tag].dropped = 1;
+        if (second_use[tag] != null) second_use[tag].dropped = 1;
         outstanding[tag] = null;
+        second_use[tag] = null;
       end
       outstanding_count = 0;
       free_tags.delete();
@@ -205,7 +210,7 @@ package xbar_bench_pkg;
       // transfers at this edge
       if (port.cmd_valid && port.cmd_ready && presented != null) begin
         presented.issue_edge = edge_now;
-        presented.record = board.open[index][presented.tag];
+        presented.record = board.by_word(index, presented.tag, presented.word());
         presented = null;
       end
       if (port.wp_valid && port.wp_ready) begin
@@ -223,7 +228,20 @@ package xbar_bench_pkg;
           answer_beat = 0;
         end
       end
-      if (port.rd_valid && port.rd_ready) begin
+      // Both requests on a reused tag complete with the second last beat of that tag, and the scoreboard checks
+      // each response against its own target
+      if (port.rd_valid && port.rd_ready && second_use[port.rd_tag] != null) begin
+        if (port.rd_last) reuse_lasts[port.rd_tag]++;
+        if (reuse_lasts[port.rd_tag] == 2) begin
+          request = second_use[port.rd_tag];
+          second_use[port.rd_tag] = null;
+          request.done = 1;
+          request.done_edge = edge_now;
+          outstanding_count--;
+          completed++;
+          complete(outstanding[port.rd_tag], edge_now);
+        end
+      end else if (port.rd_valid && port.rd_ready) begin
         request = outstanding[port.rd_tag];
         if (request != null) begin
           if (request.write) begin
@@ -246,8 +264,14 @@ package xbar_bench_pkg;
             gap_remaining--;
           end else begin
             presented = pending.pop_front();
-            presented.tag = free_tags.pop_front();
-            outstanding[presented.tag] = presented;
+            if (presented.reuse_of != null) begin
+              presented.tag = presented.reuse_of.tag;
+              second_use[presented.tag] = presented;
+              reuse_lasts[presented.tag] = 0;
+            end else begin
+              presented.tag = free_tags.pop_front();
+              outstanding[presented.tag] = presented;
+            end
             outstanding_count++;
             presented_since = edge_now + 1;
             if (gap_percent > 0 && random.chance(gap_percent)) gap_remaining = random.below(longest_gap) + 1;

@@ -68,8 +68,8 @@ module xbar_tb;
   logic [31:0]  rp_rdata;
   logic         scan_en = 0;
   logic         test_mode = 0;
-  logic [22:0]  scan_in = '0;
-  logic [22:0]  scan_out;
+  logic [30:0]  scan_in = '0;
+  logic [30:0]  scan_out;
 
   initial begin
     for (int c = 0; c < CLUSTERS; c++) begin
@@ -439,7 +439,8 @@ module xbar_tb;
         tg_sample[t].rd_resp = tg_rd_resp[t];
       end
 
-      in_reset_now = !core_sync_copy;
+      // in scan test the pin reaches the flops without the synchronizer
+      in_reset_now = test_mode ? !core_rst_n : !core_sync_copy;
       core_sync_copy = core_sync_second;
       core_sync_second = core_sync_first;
       core_sync_first = core_rst_n;
@@ -550,7 +551,7 @@ module xbar_tb;
       rdata_now = rp_rdata;
       req_now = rp_req;
 
-      in_reset_now = !reg_sync_second;
+      in_reset_now = test_mode ? !reg_rst_n : !reg_sync_second;
       reg_sync_second = reg_sync_first;
       reg_sync_first = reg_rst_n;
 
@@ -1045,6 +1046,11 @@ module xbar_tb;
             end
             if (command_cycles > worst_command) worst_command = command_cycles;
             if (data_cycles > worst_data) worst_data = data_cycles;
+            // From idle the path is the specification's pipeline, six edges for the command and four for the data
+            if (phase == 0 && (command_cycles != 6 || data_cycles != 4)) begin
+              board.fail($sformatf("read of cluster %0d from target %0d from idle took %0d and %0d cycles",
+                                   c, t, command_cycles, data_cycles));
+            end
             if (command_cycles > 8) begin
               board.fail($sformatf("read command latency %0d cycles from cluster %0d to target %0d, limit 8",
                                    command_cycles, c, t));
@@ -1162,8 +1168,9 @@ module xbar_tb;
     end
 
     // Starvation case. A write to a line that four clusters keep reading waits only for the transactions
-    // picked before it: at most 31 tracker entries of 8-beat reads at one beat a cycle, 248 cycles, plus its
-    // own pull and completion. The bound is 512 cycles from its command transfer to its completion.
+    // picked before it. With its first pick, the reads open when it was held, its own pull and target round
+    // trip and the return stream's backlog, that is about 500 cycles, and the bound is 600 from its command
+    // transfer to its completion.
     line = fresh_line();
     stream_on = 1;
     fork
@@ -1179,8 +1186,8 @@ module xbar_tb;
         wait_cycles(300);
         stream_write = send(1, 1, 0, 8, line_address(line, 0));
         wait_done(stream_write, 2000, "write held by a stream of reads");
-        if (stream_write.done && stream_write.done_edge - stream_write.issue_edge > 512) begin
-          board.fail($sformatf("write held by a stream of reads took %0d cycles, bound 512",
+        if (stream_write.done && stream_write.done_edge - stream_write.issue_edge > 600) begin
+          board.fail($sformatf("write held by a stream of reads took %0d cycles, bound 600",
                                stream_write.done_edge - stream_write.issue_edge));
         end
         wait_cycles(300);
@@ -1192,11 +1199,78 @@ module xbar_tb;
     foreach (stream_reads[position]) begin
       check_read(stream_reads[position], writes, "read of the streamed line");
     end
+
+    // Every cluster floods target 0 with reads and then with writes. A waiting head is picked within 7 other
+    // picks of its kind, so no cluster sees more than 7 other commands reach the target between two of its own.
+    traffic_targets = 8'h01;
+    traffic_min_beats = 8;
+    traffic_max_beats = 8;
+    traffic_pool_percent = 0;
+    traffic_random_start = 0;
+    traffic_reread_percent = 0;
+    for (int kind = 0; kind < 2; kind++) begin
+      traffic_write_percent = 100 * kind;
+      traffic_on = 1;
+      wait_cycles(600);
+      board.clear_statistics();
+      wait_cycles(1500);
+      traffic_on = 0;
+      $display("flood of target 0 with write %0d: %0d commands, longest waits %0d %0d %0d %0d %0d %0d %0d %0d", kind,
+               board.arrival_total, board.largest_arrival_gap[0], board.largest_arrival_gap[1],
+               board.largest_arrival_gap[2], board.largest_arrival_gap[3], board.largest_arrival_gap[4],
+               board.largest_arrival_gap[5], board.largest_arrival_gap[6], board.largest_arrival_gap[7]);
+      for (int c = 0; c < CLUSTERS; c++) begin
+        if (board.arrivals[c] == 0 || board.largest_arrival_gap[c] > 7) begin
+          board.fail($sformatf("flood of target 0: cluster %0d had %0d of %0d commands, up to %0d others between",
+                               c, board.arrivals[c], board.arrival_total, board.largest_arrival_gap[c]));
+        end
+      end
+      drain(6000);
+    end
+    traffic_defaults();
+
+    // A tag reused while it is open gets both responses. Target 1 holds the first read, so its tag stays open.
+    board.tag_reuse_allowed = 1;
+    target[1].command_stall.held = 1;
+    first = send(2, 0, 1, 8, line_address(fresh_line(), 0));
+    second = send(2, 0, 6, 3, line_address(fresh_line(), 5));
+    second.reuse_of = first;
+    wait_cycles(60);
+    if (second.issue_edge < 0 || first.done) board.fail("cluster 2 did not send a read on the open tag of another");
+    target[1].command_stall.held = 0;
+    wait_done(first, 400, "first read on a reused tag");
+    wait_done(second, 400, "second read on a reused tag");
+    board.tag_reuse_allowed = 0;
   endtask
 
   // CREDITS
 
+  // Reads held in the target queue behind a write to their line whose pull the cluster does not answer. The port
+  // takes commands until the queue holds the limit, so the count accepted rises by one for each step of the limit.
+  task automatic queued_behind_pull(input int c, input int t, input int limit, output int accepted);
+    xbar_request held_write;
+    xbar_request reads[$];
+    longint line;
+    line = fresh_line();
+    reg_write(8 + c, limit);
+    cluster[c].pull_stall.held = 1;
+    cluster[c].blocked_allowed = 1;
+    held_write = send(c, 1, t, 1, line_address(line, 0));
+    for (int index = 0; index < 28; index++) reads.push_back(send(c, 0, t, 1, line_address(line, index % 8)));
+    wait_cycles(80);
+    accepted = 0;
+    foreach (reads[position]) begin
+      if (reads[position].issue_edge >= 0) accepted++;
+    end
+    cluster[c].pull_stall.held = 0;
+    reg_write(8 + c, 16);
+    wait_done(held_write, 400, "write whose pull was held");
+    foreach (reads[position]) wait_done(reads[position], 800, "read queued behind a held pull");
+    cluster[c].blocked_allowed = 0;
+  endtask
+
   task automatic test_credits();
+    int depth_limits[3] = '{2, 5, 16};
     xbar_request waiting[$];
     longint arrivals_before;
     longint line;
@@ -1238,7 +1312,25 @@ module xbar_tb;
     foreach (waiting[position]) wait_done(waiting[position], 3000, "command of cluster 3 after limits 4, 0, 16");
     waiting.delete();
 
+    // queue depth at limits 1, 2, 5 and 16 for every target of cluster 7
+    traffic_on = 0;
+    drain(4000);
+    for (int t = 0; t < TARGETS; t++) begin
+      int base;
+      int accepted;
+      queued_behind_pull(7, t, 1, base);
+      foreach (depth_limits[index]) begin
+        queued_behind_pull(7, t, depth_limits[index], accepted);
+        if (accepted - base != depth_limits[index] - 1) begin
+          board.fail($sformatf("cluster 7 at limit %0d: %0d more reads to target %0d taken than at limit 1",
+                               depth_limits[index], accepted - base, t));
+        end
+      end
+      if (t == 0) $display("credits: %0d reads of cluster 7 taken at limit 1", base);
+    end
+
     // limit writes under traffic on every cluster
+    traffic_on = 1;
     traffic_clusters = 8'hff;
     for (int index = 0; index < CLUSTERS; index++) limit_now[index] = 16;
     // a limit of 0 is lifted by the next write, so no cluster stays stopped
@@ -1252,8 +1344,9 @@ module xbar_tb;
         value = stimulus.chance(15) ? 0 : 1 + stimulus.below(20);
         if (value == 0) zeroed = c;
       end
-      reg_write(8 + c, 32'(value));
-      limit_now[c] = value > 16 ? 16 : value;
+      // half the writes also set bits 31:5, which the register ignores
+      reg_write(8 + c, 32'(value % 32) | (stimulus.chance(50) ? 32'(stimulus.next()) << 5 : 32'h0));
+      limit_now[c] = value % 32 > 16 ? 16 : value % 32;
       if (stimulus.chance(30)) begin
         reg_read(8 + c, readback);
         if (readback != 32'(limit_now[c])) begin
@@ -1281,6 +1374,15 @@ module xbar_tb;
     for (int index = 0; index < 6; index++) void'(send(7, 1, 5, 2, line_address(fresh_line(), 3)));
     wait_cycles(500);
     cluster[2].read_stall.held = 0;
+    drain(4000);
+
+    // every target holds cmd_ready low while writes fill its write buffer, then takes them all
+    for (int t = 0; t < TARGETS; t++) target[t].command_stall.held = 1;
+    for (int index = 0; index < 10; index++) begin
+      for (int t = 0; t < TARGETS; t++) void'(send((t + index) % 8, 1, t, 8, line_address(fresh_line(), 0)));
+    end
+    wait_cycles(400);
+    for (int t = 0; t < TARGETS; t++) target[t].command_stall.held = 0;
     drain(4000);
 
     // stretches of low ready at every port under mixed traffic
@@ -1446,6 +1548,62 @@ module xbar_tb;
     while (core_release_edge == edges_before) @(posedge core_clk);
     wait_cycles(500);
     reg_expect(12, 32'h10);
+
+    // In scan test the pin drives the internal reset, so it acts and ends at the first edge after the pin moves
+    @(posedge core_clk);
+    #(period_ns * 0.2);
+    test_mode = 1;
+    reg_write(12, 3);
+    wait_cycles(100);
+    traffic_on = 0;
+    edges_before = core_release_edge;
+    fork
+      pulse_core_reset(4);
+      begin
+        while (!core_in_reset) @(posedge core_clk);
+        wait_cycles(1);
+        first = send(1, 0, 6, 8, line_address(fresh_line(), 0));
+        second = send(2, 1, 0, 8, line_address(fresh_line(), 0));
+      end
+    join
+    while (core_release_edge == edges_before) @(posedge core_clk);
+    if (core_release_edge - core_assert_edge != 4) begin
+      board.fail($sformatf("scan test core reset lasted %0d edges for a pin held low 4 cycles",
+                           core_release_edge - core_assert_edge));
+    end
+    wait_done(first, 400, "read presented at the first edge after a scan test core reset");
+    wait_done(second, 400, "write presented at the first edge after a scan test core reset");
+    if (first.issue_edge != core_release_edge + 1 || second.issue_edge != core_release_edge + 1) begin
+      board.fail($sformatf("commands presented after a scan test reset transferred at edges %0d and %0d, not %0d",
+                           first.issue_edge, second.issue_edge, core_release_edge + 1));
+    end
+    reg_expect(12, 32'h10);
+    traffic_on = 1;
+    wait_cycles(10);
+    #(period_ns * 0.2);
+    test_mode = 0;
+    wait_cycles(200);
+
+    // Scan test ends while the pin is still low, so the synchronized reset keeps the block in reset
+    #(period_ns * 0.2);
+    test_mode = 1;
+    wait_cycles(20);
+    edges_before = core_release_edge;
+    fork
+      pulse_core_reset(12);
+      begin
+        while (!core_in_reset) @(posedge core_clk);
+        wait_cycles(6);
+        #(period_ns * 0.2);
+        test_mode = 0;
+      end
+    join
+    while (core_release_edge == edges_before) @(posedge core_clk);
+    if (core_release_edge - core_assert_edge != 15) begin
+      board.fail($sformatf("core reset across the end of scan test lasted %0d edges, not 15",
+                           core_release_edge - core_assert_edge));
+    end
+    wait_cycles(200);
     traffic_on = 0;
     drain(5000);
   endtask
@@ -1480,6 +1638,7 @@ module xbar_tb;
   task automatic test_reg_reset();
     logic [31:0] value;
     longint commands_before;
+    bit ok;
     reg_write(2, 32'h0000_4321);
     reg_write(13, 9);
     traffic_on = 1;
@@ -1509,6 +1668,60 @@ module xbar_tb;
     join
     if (board.commands_at_targets == commands_before) board.fail("traffic stopped during the register reset");
     reg_expect(13, 9);
+
+    // A write requested and withdrawn while the register reset is asserted is ignored
+    reg_read(2, value);
+    fork
+      pulse_reg_reset(6);
+      begin
+        while (!reg_in_reset) @(posedge reg_clk);
+        #(1.5);
+        force rp_write = 1;
+        force rp_addr = 6'h02;
+        force rp_wdata = ~value;
+        force rp_req = 1;
+        repeat (2) @(posedge reg_clk);
+        #(1.5);
+        force rp_req = 0;
+        while (reg_in_reset) @(posedge reg_clk);
+        release rp_req;
+        release rp_write;
+        release rp_addr;
+        release rp_wdata;
+      end
+    join
+    repeat (4) @(posedge reg_clk);
+    reg_expect(2, value);
+
+    // In scan test the register reset follows its pin, so rp_ack falls at the first reg_clk edge after the pin
+    @(posedge reg_clk);
+    #(reg_period_ns * 0.2);
+    test_mode = 1;
+    master_hold = 12;
+    fork
+      register_access(0, 0, '0, value, ok);
+      begin
+        while (master_state != 2) @(posedge reg_clk);
+        pulse_reg_reset(4);
+      end
+    join
+    master_hold = 0;
+    while (reg_in_reset) @(posedge reg_clk);
+    repeat (8) @(posedge reg_clk);
+    fork
+      pulse_reg_reset(4);
+      begin
+        while (!reg_in_reset) @(posedge reg_clk);
+        reg_read(13, value);
+        if (master_start_edge != reg_release_edge) begin
+          board.fail("register read after a scan test reset did not start at once");
+        end
+        if (value != 32'd9) board.fail($sformatf("CREDIT_LIMIT5 reads %h after a scan test register reset", value));
+      end
+    join
+    wait_cycles(10);
+    #(period_ns * 0.2);
+    test_mode = 0;
     wait_cycles(200);
     traffic_on = 0;
     drain(5000);
@@ -1530,6 +1743,18 @@ module xbar_tb;
     for (int c = 0; c < CLUSTERS; c++) reg_expect(8 + c, c + 1);
     for (int c = 0; c < CLUSTERS; c++) reg_write(8 + c, 17 + 2 * c);
     for (int c = 0; c < CLUSTERS; c++) reg_expect(8 + c, 16);
+
+    // bits 31:5 of a limit write are ignored before the clamp to 16
+    reg_write(9, 32'h0000_0025);
+    reg_expect(9, 5);
+    reg_write(9, 32'h0000_0011);
+    reg_expect(9, 16);
+    reg_write(10, 32'hffff_ffe3);
+    reg_expect(10, 3);
+    reg_write(10, 32'h0000_0020);
+    reg_expect(10, 0);
+    reg_write(10, 32'h0000_003f);
+    reg_expect(10, 16);
     reg_write(8, 0);
     reg_expect(8, 0);
     reg_write(8, 16);
@@ -1556,18 +1781,20 @@ module xbar_tb;
     end
     reg_write(2, 32'h0);
 
-    // STATUS with slice 3 holding reads for cluster 4
-    cluster[4].read_stall.held = 1;
-    for (int index = 0; index < 8; index++) void'(send(4, 0, 3, 8, line_address(fresh_line(), 0)));
-    wait_cycles(200);
-    reg_read(1, value);
-    if (value != 32'h0000_0108) begin
-      board.fail($sformatf("STATUS reads %h with slice 3 and the spine holding reads", value));
+    // STATUS with one slice and the spine holding reads that the cluster does not take
+    for (int t = 0; t < TARGETS; t++) begin
+      cluster[(t + 1) % 8].read_stall.held = 1;
+      for (int index = 0; index < 6; index++) void'(send((t + 1) % 8, 0, t, 8, line_address(fresh_line(), 0)));
+      wait_cycles(150);
+      reg_read(1, value);
+      if (value != (32'h0000_0100 | (32'h1 << t))) begin
+        board.fail($sformatf("STATUS reads %h with slice %0d and the spine holding reads", value, t));
+      end
+      cluster[(t + 1) % 8].read_stall.held = 0;
+      drain(2000);
+      wait_cycles(50);
+      reg_expect(1, 32'h0);
     end
-    cluster[4].read_stall.held = 0;
-    drain(2000);
-    wait_cycles(50);
-    reg_expect(1, 32'h0);
 
     // priority and limit writes take effect on traffic
     traffic_on = 1;
