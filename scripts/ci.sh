@@ -2,41 +2,73 @@
 set -u
 cd "$(dirname "$0")/.."
 
+mkdir -p build/ci
 passed=0
 failed=0
 failures=()
 
-run_step() {
+# A step runs in the background with its own log; its exit code lands in build/ci/NAME.rc
+start_step() {
     local name=$1
     local seconds=$2
     shift 2
-    echo "=== $name: $*"
-    local start=$SECONDS
-    if timeout "$seconds" "$@"; then
+    (
+        begin=$SECONDS
+        timeout "$seconds" "$@" > "build/ci/$name.log" 2>&1
+        code=$?
+        echo "$code $((SECONDS - begin))" > "build/ci/$name.rc"
+    ) &
+}
+
+finish_step() {
+    local name=$1
+    local code=255
+    local took=0
+    if [ -f "build/ci/$name.rc" ]; then
+        read -r code took < "build/ci/$name.rc"
+    fi
+    echo "=== $name: exit $code after $took s"
+    tail -n 4 "build/ci/$name.log" 2>/dev/null | sed 's/^/    /'
+    if [ "$code" -eq 0 ]; then
         passed=$((passed + 1))
-        echo "=== $name passed in $((SECONDS - start)) s"
     else
         failed=$((failed + 1))
         failures+=("$name")
-        echo "=== $name FAILED in $((SECONDS - start)) s"
     fi
 }
 
-# FUNCTION
-function_checks=lock,design,bench
-run_step slice_function 600 signoff run signoff/xbar_slice.toml --only "$function_checks" -j 4 --out build/ci/slice_function
-run_step top_function 600 signoff run signoff/xbar.toml --only "$function_checks" -j 4 --out build/ci/top_function
+rm -f build/ci/*.rc
 
-# SLICE THROUGH GLOBAL PLACEMENT
-run_step slice_placement 900 make THREADS=4 gpl-slice
-run_step slice_early 600 signoff run signoff/xbar_slice.toml --early build/xbar_slice/3_1_gpl.odb -j 4 --out build/ci/slice_early
+# FUNCTION, BOTH LEVELS, SIDE BY SIDE WITH THE SLICE FLOW
+function_checks=lock,design,bench,mutants
+start_step slice_function 3600 signoff run signoff/xbar_slice.toml --only "$function_checks" -j 5 --out build/ci/slice_function
+start_step top_function 3600 signoff run signoff/xbar.toml --only "$function_checks" -j 5 --out build/ci/top_function
 
-# TOP NETLIST
-run_step top_synthesis 900 make THREADS=4 synth-top
-run_step top_early 900 signoff run signoff/xbar.toml --early build/xbar/1_synth.v -j 4 --out build/ci/top_early
+# SLICE THROUGH GLOBAL PLACEMENT, THEN ITS EARLY CHECKS
+(
+    set -e
+    timeout 2400 make THREADS=4 gpl-slice
+    timeout 1200 signoff run signoff/xbar_slice.toml --early build/xbar_slice/3_1_gpl.odb -j 4 --out build/ci/slice_early
+) > build/ci/slice_placement.log 2>&1
+echo "$? 0" > build/ci/slice_placement.rc
 
-# FLOORPLAN AND SCAN TARGETS
-run_step slice_targets 900 make THREADS=4 check-floorplan-slice
+# TOP NETLIST AND ITS EARLY CHECKS
+(
+    set -e
+    timeout 1200 make THREADS=4 synth-top
+    timeout 1800 signoff run signoff/xbar.toml --early build/xbar/1_synth.v -j 4 --out build/ci/top_early
+) > build/ci/top_early.log 2>&1
+echo "$? 0" > build/ci/top_early.rc
+
+# FLOORPLAN AND SCAN TARGETS OF THE PLACED SLICE
+timeout 1800 make THREADS=4 check-floorplan-slice > build/ci/slice_targets.log 2>&1
+echo "$? 0" > build/ci/slice_targets.rc
+
+wait
+
+for name in slice_function top_function slice_placement top_early slice_targets; do
+    finish_step "$name"
+done
 
 echo
 for name in "${failures[@]}"; do
