@@ -61,7 +61,7 @@ floorplan-slice: $(SLICE)/2_floorplan.odb
 gpl-slice: $(SLICE)/3_1_gpl.odb
 place-slice: $(SLICE)/3_place.odb
 
-$(SLICE)/synth.sha: FORCE
+$(SLICE)/synth.sha: FORCE $(KIT)/removed_cells.txt
 	$(call content_stamp,$@,$(SLICE_RTL) flow/lib/synth.tcl $(SLICE_SETUP) $(KIT)/removed_cells.txt)
 
 $(SLICE)/1_synth.v: $(SLICE)/synth.sha $(KIT)/removed_cells.txt

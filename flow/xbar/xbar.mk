@@ -2,7 +2,7 @@ TOP := build/xbar
 TOP_THREADS ?= 6
 SLICE_ABSTRACT ?= $(SLICE)/abstract
 
-.PHONY: synth-top floorplan-top place-top grt-top image-top
+.PHONY: synth-top floorplan-top place-top grt-place-top cts-top grt-top image-top
 
 define top_timed
 	@mkdir -p $(TOP)/logs
@@ -19,20 +19,22 @@ $(TOP)/xbar_slice_ports.v: rtl/slice/xbar_slice.v
 
 # KIT VIEW
 # The physical stages read macros from the kit folder, so the top gets a
-# view of the stripped kit with the slice's abstract at the slow corner as
-# its only macro.
+# view of the stripped kit with the slice's abstract as its only macro, at
+# the slow corner and, for the repair stages, at the fast one.
 TOP_KIT := $(TOP)/kit
 SLICE_LEF := $(SLICE_ABSTRACT)/xbar_slice.lef
 SLICE_LIB := $(SLICE_ABSTRACT)/xbar_slice_ss.lib
+SLICE_FAST_LIB := $(SLICE_ABSTRACT)/xbar_slice_ff.lib
 
 $(TOP)/slice_views.sha: FORCE
-	$(call content_stamp,$@,$(SLICE_LEF) $(SLICE_LIB))
+	$(call content_stamp,$@,$(SLICE_LEF) $(SLICE_LIB) $(SLICE_FAST_LIB))
 
-$(TOP_KIT)/macros/xbar_slice.lef: $(TOP)/slice_views.sha $(SLICE_LEF) $(SLICE_LIB) $(KIT)/removed_cells.txt
+$(TOP_KIT)/macros/xbar_slice.lef: $(TOP)/slice_views.sha $(SLICE_LEF) $(SLICE_LIB) $(SLICE_FAST_LIB) $(KIT)/removed_cells.txt
 	@mkdir -p $(TOP_KIT)/macros
 	ln -sfn $(abspath $(KIT)/lef) $(TOP_KIT)/lef
 	ln -sfn $(abspath $(KIT)/lib) $(TOP_KIT)/lib
 	cp $(SLICE_LIB) $(TOP_KIT)/macros/xbar_slice.lib
+	cp $(SLICE_FAST_LIB) $(TOP_KIT)/macros/xbar_slice_ff.lib
 	cp $(SLICE_LEF) $@
 
 # TOP
@@ -47,9 +49,11 @@ TOP_OPENROAD := $(TOP_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_sp
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/3_place.odb
+grt-place-top: $(TOP)/3_grt.odb
+cts-top: $(TOP)/4_cts.odb
 grt-top: $(TOP)/5_1_grt.odb
 
-$(TOP)/synth.sha: FORCE $(TOP)/xbar_slice_ports.v
+$(TOP)/synth.sha: FORCE $(TOP)/xbar_slice_ports.v $(KIT)/removed_cells.txt
 	$(call content_stamp,$@,$(TOP_RTL) $(TOP)/xbar_slice_ports.v flow/lib/synth.tcl $(TOP_SETUP) $(KIT)/removed_cells.txt)
 
 $(TOP)/1_synth.v: $(TOP)/synth.sha $(KIT)/removed_cells.txt
@@ -80,17 +84,43 @@ $(TOP)/3_place.odb: $(TOP)/place.sha
 	$(call top_timed,3_place,$(TOP_THREADS),$(TOP_OPENROAD) flow/lib/detail_place.tcl)
 	tclsh scripts/celllist.tcl report $@ | tee $(TOP)/reports/3_place_banned.rpt
 
-$(TOP)/grt.sha: FORCE $(TOP)/3_place.odb
-	$(call content_stamp,$@,$(TOP)/3_place.odb $(TOP_SDC) $(TOP_SETUP) flow/xbar/global_route.tcl \
-		flow/xbar/images.tcl flow/lib/load.tcl flow/lib/report.tcl)
+# ROUTE CHECK AT PLACEMENT
+# The placed design is routed once before the tree to judge the floorplan.
+# The route stages also save the layout and congestion pictures, which
+# need the router's data from their own session.
+TOP_ROUTE_SCRIPTS := flow/xbar/global_route.tcl flow/xbar/images.tcl flow/lib/load.tcl flow/lib/report.tcl \
+	flow/lib/repair.tcl
 
-# The stage also saves the layout and congestion pictures, which need the
-# router's data from its own session.
+$(TOP)/grt_place.sha: FORCE $(TOP)/3_place.odb
+	$(call content_stamp,$@,$(TOP)/3_place.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_ROUTE_SCRIPTS))
+
+$(TOP)/3_grt.odb: $(TOP)/grt_place.sha
+	$(call top_timed,3_grt,$(TOP_THREADS),env ROUTE_STAGE=3_grt $(TOP_OPENROAD) flow/xbar/global_route.tcl)
+
+# CLOCK TREE AND GLOBAL ROUTE
+# The repair stages load the slow and the fast corner together.
+TOP_REPAIR_OPENROAD := env CORNERS="SS FF" $(TOP_OPENROAD)
+
+$(TOP)/cts.sha: FORCE $(TOP)/3_place.odb $(TOP_KIT)/macros/xbar_slice.lef
+	$(call content_stamp,$@,$(TOP)/3_place.odb $(TOP_KIT)/macros/xbar_slice.lib $(TOP_KIT)/macros/xbar_slice_ff.lib \
+		$(TOP_SDC) $(TOP_SETUP) flow/xbar/clock.tcl flow/xbar/views.tcl \
+		flow/lib/load.tcl flow/lib/report.tcl flow/lib/repair.tcl flow/lib/clock_tree.tcl)
+
+$(TOP)/4_cts.odb: $(TOP)/cts.sha
+	$(call top_timed,4_cts,$(TOP_THREADS),$(TOP_REPAIR_OPENROAD) flow/lib/clock_tree.tcl)
+	tclsh scripts/celllist.tcl report $(TOP)/4_cts.v | tee $(TOP)/reports/4_cts_banned.rpt
+
+$(TOP)/grt.sha: FORCE $(TOP)/4_cts.odb
+	$(call content_stamp,$@,$(TOP)/4_cts.odb $(TOP_SDC) $(TOP_SETUP) flow/xbar/views.tcl $(TOP_ROUTE_SCRIPTS))
+
 $(TOP)/5_1_grt.odb: $(TOP)/grt.sha
-	$(call top_timed,5_1_grt,$(TOP_THREADS),$(TOP_OPENROAD) flow/xbar/global_route.tcl)
+	$(call top_timed,5_1_grt,$(TOP_THREADS),env ROUTE_STAGE=5_1_grt $(TOP_REPAIR_OPENROAD) flow/xbar/global_route.tcl)
 
-# LAYOUT PICTURE
-image-top: runs/xbar_layout.png
+# LAYOUT PICTURES
+image-top: runs/xbar_layout.png runs/xbar_grt_congestion.png
 
 runs/xbar_layout.png: $(TOP)/5_1_grt.odb
-	cp $(TOP)/reports/xbar_layout.png $@
+	cp $(TOP)/reports/5_1_grt_layout.png $@
+
+runs/xbar_grt_congestion.png: $(TOP)/5_1_grt.odb
+	cp $(TOP)/reports/5_1_grt_congestion.png $@
