@@ -119,8 +119,14 @@ $(SLICE)/5_1_grt.odb: $(SLICE)/grt.sha
 $(SLICE)/route.sha: FORCE $(SLICE)/5_1_grt.odb
 	$(call content_stamp,$@,$(SLICE)/5_1_grt.odb $(SLICE_SETUP) flow/lib/load.tcl flow/lib/detail_route.tcl)
 
-$(SLICE)/5_3_fill.odb: $(SLICE)/route.sha
+$(SLICE)/5_2_route.odb: $(SLICE)/route.sha
 	$(call timed,5_2_route,$(ROUTE_THREADS),$(SLICE_ENV) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/lib/detail_route.tcl)
+
+$(SLICE)/fill.sha: FORCE $(SLICE)/5_2_route.odb
+	$(call content_stamp,$@,$(SLICE)/5_2_route.odb $(SLICE_SETUP) flow/lib/load.tcl flow/lib/fill.tcl)
+
+$(SLICE)/5_3_fill.odb: $(SLICE)/fill.sha
+	$(call timed,5_3_fill,1,$(SLICE_ENV) $(OPENROAD) -no_init -no_splash -exit flow/lib/fill.tcl)
 
 $(SLICE)/final.sha: FORCE $(SLICE)/5_3_fill.odb
 	$(call content_stamp,$@,$(SLICE)/5_3_fill.odb $(SLICE_SDC) $(SLICE_SETUP) \
@@ -216,6 +222,18 @@ runs/xbar_slice_place.png: $(SLICE)/xbar_slice_place.png
 
 # TOP
 -include flow/xbar/xbar.mk
+
+# OWN CHECKS
+-include scripts/own_checks.mk
+
+.PHONY: reset-x reset-x-case
+reset-x:
+	bash scripts/reset_x_check.sh
+
+reset-x-case:
+	mkdir -p build/reset_x
+	bash scripts/reset_x_check.sh tests/cases/reset_x/cl_wp_valid_no_reset.patch > build/reset_x/case.log; test $$? -eq 1
+	grep -q 'cl<c>_wp_valid unknown' build/reset_x/case.log
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

@@ -60,7 +60,7 @@ load_ff = 10.0
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after synthesis, and the two chains are stitched at placement"
+reason = "scan flops are swapped in after synthesis, and the three chains are stitched at placement"
 
 [power]
 workload = "test=workload"

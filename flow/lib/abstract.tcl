@@ -1,9 +1,18 @@
 source $::env(FLOW_DIR)/lib/load.tcl
 
-read_db $build/3_place.odb
-read_sdc $::env(ABSTRACT_SDC)
-set_parasitics_model
-estimate_parasitics -placement
+# The routed slice is timed on its built tree with extracted parasitics.
+# A placed slice has ideal clocks and wire estimates.
+set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "6_final"}]
+read_db $build/$stage.odb
+if {$stage eq "6_final"} {
+    set ::clock_tree_built 1
+    read_sdc $::env(ABSTRACT_SDC)
+    read_spef $build/6_final.spef
+} else {
+    read_sdc $::env(ABSTRACT_SDC)
+    set_parasitics_model
+    estimate_parasitics -placement
+}
 
 set views $build/abstract
 file mkdir $views

@@ -20,13 +20,34 @@ foreach master $macro_masters {
 }
 
 # TIMING VIEWS
-foreach vt $vt_list {
-    foreach file [lsort [glob $kit/lib/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib]] {
-        read_liberty $file
+# CORNERS names several corners for one session, which the repair stages
+# use to fix setup at SS and hold at FF together. The register files have
+# one view, which every corner reads.
+if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
+    set corners $::env(CORNERS)
+    set corner [lindex $corners 0]
+    define_corners {*}$corners
+    foreach corner_name $corners {
+        foreach vt $vt_list {
+            foreach file [lsort [glob $kit/lib/asap7sc7p5t_*_${vt}_${corner_name}_nldm_*.lib]] {
+                read_liberty -corner $corner_name $file
+            }
+        }
+        foreach master $macro_masters {
+            read_liberty -corner $corner_name $kit/macros/$master.lib
+        }
     }
-}
-foreach master $macro_masters {
-    read_liberty $kit/macros/$master.lib
+} else {
+    set corners [list $corner]
+    define_corners $corner
+    foreach vt $vt_list {
+        foreach file [lsort [glob $kit/lib/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib]] {
+            read_liberty $file
+        }
+    }
+    foreach master $macro_masters {
+        read_liberty $kit/macros/$master.lib
+    }
 }
 proc set_dont_use_cells {} {
     global dont_use_cells

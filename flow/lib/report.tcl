@@ -1,5 +1,5 @@
 # STAGE REPORT
-# Timing at the loaded corner, then cell counts by kind and threshold
+# Timing at each loaded corner, then cell counts by kind and threshold
 # voltage, and the utilization as sign-off counts it.
 proc report_stage {stage} {
     global reports
@@ -9,8 +9,19 @@ proc report_stage {stage} {
 
     report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
         -fields {slew capacitance fanout} -digits 1 > $reports/${stage}_setup_paths.rpt
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+        -fields {slew capacitance fanout} -digits 1 > $reports/${stage}_hold_paths.rpt
     set wns [expr {[sta::worst_slack_cmd max] * 1e12}]
     set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+    set corner_lines {}
+    foreach corner_name $::corners {
+        foreach {check side} {setup max hold min} {
+            set corner_wns [sta::worst_slack -corner $corner_name -$side]
+            set corner_tns [sta::total_negative_slack -corner $corner_name -$side]
+            lappend corner_lines [format "%-21s %.1f" ${check}_wns_${corner_name}_ps $corner_wns]
+            lappend corner_lines [format "%-21s %.1f" ${check}_tns_${corner_name}_ps $corner_tns]
+        }
+    }
 
     set counts [dict create cells 0 flops 0 clock_gates 0 macros 0 LVT 0 RVT 0 SLVT 0 physical 0]
     set areas [dict create cells 0.0 macros 0.0 physical 0.0 LVT 0.0 RVT 0.0 SLVT 0.0]
@@ -49,9 +60,10 @@ proc report_stage {stage} {
 
     set channel [open $file w]
     puts $channel [format "stage                 %s" $stage]
-    puts $channel [format "corner                %s" $::corner]
+    puts $channel [format "corners               %s" $::corners]
     puts $channel [format "setup_wns_ps          %.1f" $wns]
     puts $channel [format "setup_tns_ps          %.1f" $tns]
+    puts $channel [join $corner_lines "\n"]
     puts $channel [format "cells                 %d" [dict get $counts cells]]
     puts $channel [format "flops                 %d" [dict get $counts flops]]
     puts $channel [format "clock_gates           %d" [dict get $counts clock_gates]]
@@ -66,4 +78,36 @@ proc report_stage {stage} {
     puts $channel [format "utilization_pct       %.1f" $utilization]
     close $channel
     puts [exec cat $file]
+}
+
+# CLOCK TREE REPORT
+# Latency of every register and register file clock pin at each corner,
+# taken midway between early and late as the port budgets take it.
+proc report_clock_tree {stage} {
+    global reports
+    set macros [::clock_arrival::macros]
+    set lines [list [format "%-10s %-6s %-9s %6s %8s %8s %8s %8s" clock corner kind pins min_ps max_ps mean_ps spread_ps]]
+    dict for {clock pins} [::clock_arrival::latencies] {
+        set values [dict create]
+        dict for {pin corners} $pins {
+            set kind [expr {[[[$pin instance] cell] name] in $macros ? "macro" : "register"}]
+            dict for {corner seconds} $corners {
+                dict lappend values [list $corner $kind] [expr {$seconds * 1e12}]
+            }
+        }
+        foreach key [lsort [dict keys $values]] {
+            lassign $key corner kind
+            set times [dict get $values $key]
+            set low [tcl::mathfunc::min {*}$times]
+            set high [tcl::mathfunc::max {*}$times]
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            lappend lines [format "%-10s %-6s %-9s %6d %8.1f %8.1f %8.1f %8.1f" $clock $corner $kind \
+                [llength $times] $low $high $mean [expr {$high - $low}]]
+        }
+    }
+    set channel [open $reports/${stage}_clock.rpt w]
+    puts $channel [join $lines "\n"]
+    close $channel
+    puts [join $lines "\n"]
+    report_clock_skew -digits 1 > $reports/${stage}_clock_skew.rpt
 }

@@ -3,26 +3,70 @@
 Poulton-XBAR is the command and data crossbar between the eight engine clusters and the eight shared targets of one
 packet-engine array in a network processor. Clusters send split read and write transactions over a shared 64-bit command
 bus, and the block returns read data and write completions on each cluster's 128-bit read port. It is built in ASAP7 at
-800 MHz as eight hardened target slices (`xbar_slice`) around a spine, which the top level (`xbar`) holds. Each slice
-queues commands, pulls write data, tracks up to 32 outstanding transactions and buffers read data in its own SRAM macros.
-The spine holds the command arbiter, the credit counters, the write-pull arbiters, the write-bus broadcast, the return
-crossbar and the register block.
+800 MHz on the yield-approved cell list as eight hardened target slices (`xbar_slice`) around a spine, which the top level
+(`xbar`) holds. Each slice queues commands in one 128x64 register file, tracks up to 20 open transactions with a line check
+for ordering, pulls write data into a 64-beat write buffer and holds returned reads in a 128-beat read buffer, five macros in
+all. The spine holds the command arbiter with its credit counters, the write-pull arbiters, the write-bus broadcast, the
+return crossbar and the register block.
 
-The port contract is in `doc/interface.rst`, and the slice ports and the rules between the spine and the slices are in
-`doc/integration.rst`.
+![Top after global route, slices placed as abstracts](runs/xbar_layout.png)
 
-There is no layout yet, so this note has no layout picture.
+The specification is `doc/spec.rst`. The ports, registers and the outcome of every collision and reset case are in
+`doc/interface.rst`, the slice ports and the rules between spine and slices in `doc/integration.rst`, and the design review
+in `doc/design_review.rst`.
 
 ## Status
 
-The design is not signed off. Neither level has a routed layout yet, so a whole sign-off run fails every layout and
-timing check.
+**The design is not signed off.** No level has passed a whole `signoff run` yet. It is signed off only when one
+`make signoff` from a clean checkout gives SIGNOFF PASS at both levels and the project's own checks pass. Every check that
+does not pass yet stands in `signoff/pending` with its figure and cause.
 
-- The constraints for both levels and modes are written (`constraints/`), and the sign-off configurations in `signoff/`
-  pass `signoff validate`.
-- The RTL of both levels and the testbench are written, but every bench run still fails at the end of the core reset.
-- The slice flow reaches placement, and the slice's constraints pass `signoff run --early` on the placed database.
-- Every check that cannot pass yet is listed in `signoff/pending` with its cause.
+Closed:
+- RTL of both levels at full size, the reference scoreboard and the twelve-run bench. `signoff run --only
+  lock,design,bench,coverage,mutants` passes at both levels.
+- Both protocol models (`make model`) finish without error.
+- Constraints for both levels and both modes. `signoff run --early` passes on the placed slice and on the top's netlist.
+- The slice through placement, clock tree and global route. The top through placement on the slice's placed abstract.
+
+Open:
+- Detailed routing, GDS and the first whole sign-off run of the slice, and the top's clock tree and routing.
+- Flat timing, the top's clock skew and insertion, and the top's scan shift, which need routed views.
+- One slice flop (`tg_wr_last`) is unknown for one cycle after reset in the four-state check (`reset_x` in `signoff/pending`).
+- The cell counts lie above the plan (below).
+
+## Targets
+
+Figures come from commit `a4d14ad` of the RTL, with the runs named. Timing before routing uses placement or
+global-route parasitics.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, 5% OCV, 40 ps setup uncertainty | 1.25 ns | slice WNS +36.3 ps placed, +10.4 ps at global route; top WNS -38.7 ps placed | runs/xbar_slice_route.rst, runs/xbar_regions.rst |
+| Placed timing before routing | WNS -62 ps or better | met at both levels | as above |
+| Hold at FF, 8 ps uncertainty | 0 ps | slice +15.0 ps at global route | runs/xbar_slice_route.rst |
+| Aggregate throughput, sustained workload | at least 6 beats per cycle | 7.55 | bench `workload` |
+| Read command latency, cluster to target port | at most 8 cycles | 6 | bench `latency` |
+| Read data latency, target port to cluster | at most 6 cycles | 4 | bench `latency` |
+| Idle standard-cell power | at most 15% of full load | 1.35% (estimate, TT, placement parasitics) | `make idle-power` |
+| Flops behind clock gates in the idle stretch | at least 95% | 99.74% | `make idle-power` |
+| Clock skew, slice | at most 100 ps | 51.2 ps at SS (placement estimate) | `make clock-check-slice` |
+| Clock insertion, slice | at most 595 ps | 316.3 ps at SS (placement estimate) | `make clock-check-slice` |
+| Clock skew and insertion, whole block | 100 ps, 595 ps | not yet measured | |
+| SLVT instances | at most 25% | slice 3.48%, top 1.55% | `make slvt-slice slvt-top` |
+| Banned cells in synthesized, placed and clock-tree netlists | 0 | 0 at both levels | `scripts/celllist.tcl report` |
+| Banned cells in the routed netlists | 0 | not yet measured | |
+| Slice cells (sign-off ceiling 40,000, plan 20,000) | | 24,447 synthesized, 23,292 placed | `make synth-slice place-slice` |
+| Spine cells (sign-off ceiling 34,000, plan 17,000) | | 33,412 synthesized, 47,250 placed with port buffers | `make synth-top place-top` |
+| Tracker depth | 20 to 32 | 20 | doc/spec.rst, Tracker and buffers |
+| Slice utilization and aspect | 50%, about 1:2 | 52.6%, 138.24 x 69.12 um core | `make check-floorplan-slice` |
+| Top aspect and plain channels | about 5:2, at most 10 um | 601.78 x 240.84 um (2.50:1), 7.78 um | runs/xbar_regions.rst |
+| Top global-route overflow | 0 | 0 (on the earlier slice abstract) | runs/xbar_regions.rst |
+| Static IR drop, slice and top | 1.0% and 2.0% | not yet measured | |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels | `signoff run --only coverage` |
+| Mutants | 26 of 30, 14 of 20 | top 30 and 18, slice 26 and 19 | `signoff run --only mutants` |
+
+The plan's sizes were first estimates. The slice came to 4,567 flops and about 23,000 cells at 20 tracker entries, so it
+has three scan chains and a 138.24 x 69.12 um core. The spine came to 9,558 flops and about 33,400 cells after synthesis.
 
 ## Testing
 
@@ -32,47 +76,40 @@ The test command runs the same steps as CI:
 make ci
 ```
 
-It runs the function checks of both levels (`signoff run --only lock,design,bench`), the slice flow through global
-placement, `signoff run --early` on the placed slice and on the top's synthesized netlist, and the floorplan and scan
-target check. It prints a closing line with the number of passed and failed steps and exits non-zero on any failure.
-Logs are under `build/ci/`.
+It runs `signoff run --only lock,design,bench,mutants` on both levels, the slice flow through global placement with
+`signoff run --early` on its database, the top's synthesis with `signoff run --early` on its netlist, and the floorplan and
+scan target check on the placed slice. It prints a closing line with the number of passed and failed steps and exits
+non-zero on any failure. Logs are under `build/ci/`.
 
-The whole sign-off run of one level is:
+Other targets:
 
-```
-signoff run signoff/xbar_slice.toml
-signoff run signoff/xbar.toml
-```
+| Target | What it does |
+|---|---|
+| `make place-slice`, `make route-slice` | the slice through placement, or through routing |
+| `make abstract-slice` | the slice's LEF and one Liberty per corner, one corner a session |
+| `make place-top`, `make grt-top` | the top through placement, or through global route |
+| `make model` | both rumur models (outside CI) |
+| `make celllist-test` | the banned-cell report on a clean netlist and on a netlist with one banned cell |
+| `make reset-x` | the four-state Icarus reset check |
+| `make slvt-slice`, `make clock-check-slice`, `make idle-power`, `make scan-shift-slice`, `make flat-timing` | the project's own checks |
 
-The slice is run first, because the top reads its abstract, Liberty views and GDS.
+A whole sign-off run of one level is `signoff run signoff/xbar_slice.toml`, then `signoff run signoff/xbar.toml`. The slice
+comes first, because the top reads its views and GDS.
 
 ## Tools
 
-- The installed `signoff` command, which judges both levels from `signoff/*.toml`
+- The installed `signoff` command, which judges both levels from `signoff/*.toml`. Only SIGNOFF PASS is signed off.
 - OpenROAD and Yosys for the flow, driven by GNU make
-- Verilator for the testbench, and Icarus Verilog for the four-state reset simulation
-- KLayout for GDS and DRC
-- rumur for the protocol models (`make model`, outside CI)
-- The ASAP7 kit under `$FLOW_HOME/platforms/asap7`, of which the build makes run-time copies with the banned cells removed
+- Verilator for the bench, Icarus Verilog for the four-state reset check and the scan shift simulation
+- KLayout for GDS
+- rumur for the protocol models (Debian package `rumur`)
+- The ASAP7 kit under `$FLOW_HOME/platforms/asap7`, of which the build makes run-time copies without the banned cells
 
-## Targets
+## Layout
 
-| Target | Limit | Measured |
-|---|---|---|
-| Core clock at SS, 5% OCV, uncertainty 40 ps setup and 8 ps hold | 1.25 ns | not yet measured |
-| Register port clock, asynchronous | 10 ns | not yet measured |
-| Scan shift, both clocks | 10 ns | not yet measured |
-| Aggregate throughput, sustained workload | at least 6 beats per cycle | not yet measured |
-| Read command latency, cluster to target port | at most 8 cycles | not yet measured |
-| Read data latency, target port to cluster | at most 6 cycles | not yet measured |
-| Idle standard-cell power | at most 15% of full load | not yet measured |
-| Flops behind clock gates | at least 95% | not yet measured |
-| Clock skew | at most 100 ps | not yet measured |
-| Clock insertion delay | at most 595 ps | not yet measured |
-| SLVT instances | at most 25% | not yet measured |
-| Banned cells in the synthesized, placed, clock-tree and routed netlists | 0 | not yet measured |
-| Slice cells (sign-off ceiling) | at most 40,000 | not yet measured |
-| Spine cells (sign-off ceiling) | at most 34,000 | not yet measured |
-| Slice utilization and aspect | 50%, about 1:2 | not yet measured |
-| Top aspect and plain channels | about 5:2, at most 10 um | not yet measured |
-| Static IR drop, slice and top | 1.0% and 2.0% | not yet measured |
+| Level | Picture |
+|---|---|
+| Slice, placed | `runs/xbar_slice_place.png` |
+| Top, global-route congestion | `runs/xbar_grt_congestion.png` |
+
+The table of runs is in `runs/README.rst`.
