@@ -52,21 +52,23 @@ start_step top_function 3600 signoff run signoff/xbar.toml --only "$function_che
 ) > build/ci/slice_placement.log 2>&1
 echo "$? 0" > build/ci/slice_placement.rc
 
+# FLOORPLAN AND SCAN TARGETS OF THE PLACED SLICE
+timeout 1800 make THREADS=4 check-floorplan-slice > build/ci/slice_targets.log 2>&1
+echo "$? 0" > build/ci/slice_targets.rc
+
 # TOP NETLIST AND ITS EARLY CHECKS
+# The placed slice's views give the top's early run the paths into the slices.
 (
     set -e
+    timeout 1200 make THREADS=4 abstract-slice ABSTRACT_STAGE=3_place
     timeout 1200 make THREADS=4 synth-top
     timeout 1800 signoff run signoff/xbar.toml --early build/xbar/1_synth.v -j 4 --out build/ci/top_early
 ) > build/ci/top_early.log 2>&1
 echo "$? 0" > build/ci/top_early.rc
 
-# FLOORPLAN AND SCAN TARGETS OF THE PLACED SLICE
-timeout 1800 make THREADS=4 check-floorplan-slice > build/ci/slice_targets.log 2>&1
-echo "$? 0" > build/ci/slice_targets.rc
-
 wait
 
-for name in slice_function top_function slice_placement top_early slice_targets; do
+for name in slice_function top_function slice_placement slice_targets top_early; do
     finish_step "$name"
 done
 

@@ -77,9 +77,10 @@ make ci
 ```
 
 It runs `signoff run --only lock,design,bench,mutants` on both levels, the slice flow through global placement with
-`signoff run --early` on its database, the top's synthesis with `signoff run --early` on its netlist, and the floorplan and
-scan target check on the placed slice. It prints a closing line with the number of passed and failed steps and exits
-non-zero on any failure. Logs are under `build/ci/`.
+`signoff run --early` on its database, the floorplan and scan target check on the placed slice, and the top's synthesis with
+`signoff run --early` on its netlist, timed against the placed slice's views. It prints a closing line with the number of
+passed and failed steps and exits non-zero on any failure. Logs are under `build/ci/`. On a clean checkout it took 10.6
+minutes on 15 cores.
 
 Other targets:
 
