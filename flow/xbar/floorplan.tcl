@@ -29,7 +29,7 @@ if {[dict size $slices] != 8} {
     error "found [dict size $slices] slices, expected 8"
 }
 
-# A slice abstract older than the slice RTL leaves pins open here
+# An abstract older than the slice RTL leaves some of its pins unconnected
 set open_pins {}
 foreach inst [dict values $slices] {
     foreach iterm [$inst getITerms] {
@@ -39,7 +39,7 @@ foreach inst [dict values $slices] {
     }
 }
 if {[llength $open_pins] > 0} {
-    puts "Warning: [llength $open_pins] slice pins are unconnected, for example [join [lrange $open_pins 0 3] {, }]"
+    error "[llength $open_pins] slice pins are unconnected, for example [join [lrange $open_pins 0 3] {, }]"
 }
 set slice_master [[dict get $slices 0] getMaster]
 set slice_width [micron [$slice_master getWidth]]

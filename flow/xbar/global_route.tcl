@@ -1,18 +1,31 @@
 source $::env(FLOW_DIR)/lib/load.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
+source $::env(FLOW_DIR)/lib/repair.tcl
 
-read_db $build/3_place.odb
+# The placed design is routed once as a check of the floorplan, before the
+# tree, and the design with its tree is routed and repaired at 5_1_grt.
+set stage $::env(ROUTE_STAGE)
+set after_tree [expr {$stage eq "5_1_grt"}]
+if {$after_tree} {
+    read_db $build/4_cts.odb
+    source $::env(DESIGN_DIR)/views.tcl
+    set ::clock_tree_built 1
+    set min_clock_layer M4
+} else {
+    read_db $build/3_place.odb
+    set min_clock_layer $min_routing_layer
+}
 set_dont_use_cells
 read_sdc $::env(SDC_FILE)
 set_parasitics_model
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # The platform's own adjustment, so that overflow is judged on stock
 # capacity. Ten extra iterations of about a minute each cleared the
 # spine's overflow, so the router is not given the default fifty.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 global_route -congestion_iterations 10 -allow_congestion -verbose \
-    -congestion_report_file $reports/5_1_grt_congestion.rpt
+    -congestion_report_file $reports/${stage}_congestion.rpt
 
 # MIDDLE CROSSING
 # Every net whose route guide crosses the die's vertical centre line, by
@@ -90,11 +103,29 @@ proc report_middle_crossing {file} {
     puts [exec cat $file]
 }
 
-report_middle_crossing $reports/5_1_grt_middle.rpt
-
+report_middle_crossing $reports/${stage}_middle.rpt
 estimate_parasitics -global_routing
-report_stage 5_1_grt
-write_db $build/5_1_grt.odb
+
+# REPAIR
+# After the tree, setup at the slow corner and hold at the fast one are
+# repaired on the routed parasitics, and the nets that moved are routed
+# again.
+if {$after_tree} {
+    report_stage ${stage}_before_repair
+    repair_both_corners
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/${stage}_congestion_repair.rpt
+    check_placement -verbose
+    estimate_parasitics -global_routing
+}
+
+report_stage $stage
+if {$after_tree} {
+    report_clock_tree $stage
+    report_flat_clock $stage
+}
+write_db $build/$stage.odb
 
 # PICTURES
 # The congestion map needs the router's data from this session.

@@ -5,11 +5,11 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Heat Maps/Placement Density" visible true
 gui::set_heatmap Placement ShowLegend 1
-save_image -width 1800 $::reports/xbar_layout.png
+save_image -width 1800 $::reports/${::stage}_layout.png
 gui::set_display_controls "Heat Maps/Placement Density" visible false
 
 # ROUTING CONGESTION
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 gui::set_heatmap Routing ShowLegend 1
-save_image -width 1800 $::reports/5_1_grt_congestion.png
-gui::dump_heatmap Routing $::reports/5_1_grt_congestion.csv
+save_image -width 1800 $::reports/${::stage}_congestion.png
+gui::dump_heatmap Routing $::reports/${::stage}_congestion.csv

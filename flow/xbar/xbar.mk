@@ -117,10 +117,12 @@ $(TOP)/5_1_grt.odb: $(TOP)/grt.sha
 	$(call top_timed,5_1_grt,$(TOP_THREADS),env ROUTE_STAGE=5_1_grt $(TOP_REPAIR_OPENROAD) flow/xbar/global_route.tcl)
 
 # LAYOUT PICTURES
+# The pictures in runs/ come from the route check at placement, which
+# judges the floorplan. The route after the tree leaves its own in reports/.
 image-top: runs/xbar_layout.png runs/xbar_grt_congestion.png
 
-runs/xbar_layout.png: $(TOP)/5_1_grt.odb
-	cp $(TOP)/reports/5_1_grt_layout.png $@
+runs/xbar_layout.png: $(TOP)/3_grt.odb
+	cp $(TOP)/reports/3_grt_layout.png $@
 
-runs/xbar_grt_congestion.png: $(TOP)/5_1_grt.odb
-	cp $(TOP)/reports/5_1_grt_congestion.png $@
+runs/xbar_grt_congestion.png: $(TOP)/3_grt.odb
+	cp $(TOP)/reports/3_grt_congestion.png $@
