@@ -803,7 +803,12 @@ The requirements estimate 17,000 cells for the spine. The flops it needs come
 to about 9,700: return buffers 2 x 8 x 2 x 137 = 4,384, cluster read buffers
 8 x 2 x 137 = 2,192, write-bus and command ports about 2,100, arbiter and
 counters about 1,000. With their selects they alone approach 17,000 cells, so
-we expect about 20,000 and correct the figure after the first synthesis. The
+we expected about 20,000 and correct the figure after the first synthesis.
+The first synthesis gave 9,558 flops and 33,412 cells, within the ceiling of
+34,000 but well above the plan, mostly in the return buffers and arbiters,
+the port stages and the credit counters. The planned spine size is corrected
+to about 33,400 cells. Placement adds about 5,000 port buffers and the
+repair buffers, to about 47,000. The
 scan chain counts follow from these flops and the limit of 2,000 per chain.
 The plan gave the slice two chains for about 3,600 flops. The first synthesis
 gave 4,555 flops at 20 tracker entries, which would put about 2,280 on each of

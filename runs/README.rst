@@ -83,12 +83,12 @@ column give the tool's lines, the cause and the fix.
      - xbar_slice_route.rst
    * - s4
      - same
-     - Detailed route, not finished
+     - Detailed route, stopped
      - not measured
      - not measured
      - not measured
      - 0
-     - 29 markers after pass 8
+     - 27 markers in pass 8
      - 27,799
      - xbar_slice_route.rst
    * - t1
@@ -112,15 +112,38 @@ column give the tool's lines, the cause and the fix.
      - about 47,000
      - xbar_regions.rst
    * - t3
-     - Top on the slice's three-chain view (a4d14ad)
-     - Global route
-     - -96.0
-     - -4,387
+     - Top on the slice's three-chain placed view (a4d14ad)
+     - Placement
+     - -38.7
+     - -506.5
+     - +17.7 at SS
      - not run
+     - not run
+     - 47,250, 7,808
+     - xbar_regions.rst
+   * - t3
+     - same
+     - Global route before the tree
+     - -109.1 (core_clk -55.0)
+     - -2,801.7
+     - +17.7 at SS
      - 0
      - not run
-     - about 47,250, 7,808
+     - 47,250, 7,808
      - xbar_regions.rst
+   * - t4
+     - Top on a slice view written after the slice's global route
+     - Clock tree, repaired
+     - -74.1
+     - -1,228
+     - -25.3 at FF
+     - global route not finished
+     - not run
+     - 65,261
+     - xbar_clock.rst
 
 Runs s1 to s3 used the RTL of their commit. From s4 on both levels use the
 RTL of commit a4d14ad, which is the current one.
+
+Run t4 is a trial: its slice view is not one that the flow writes, so its
+figures stand only as the first measure of the top's tree.

@@ -9,7 +9,7 @@ for ordering, pulls write data into a 64-beat write buffer and holds returned re
 all. The spine holds the command arbiter with its credit counters, the write-pull arbiters, the write-bus broadcast, the
 return crossbar and the register block.
 
-![Top after global route, slices placed as abstracts](runs/xbar_layout.png)
+![Top at global route before the clock tree, slices as placed abstracts (run t3)](runs/xbar_layout.png)
 
 The specification is `doc/spec.rst`. The ports, registers and the outcome of every collision and reset case are in
 `doc/interface.rst`, the slice ports and the rules between spine and slices in `doc/integration.rst`, and the design review
@@ -29,7 +29,11 @@ Closed:
 - The slice through placement, clock tree and global route. The top through placement on the slice's placed abstract.
 
 Open:
-- Detailed routing, GDS and the first whole sign-off run of the slice, and the top's clock tree and routing.
+- Detailed routing, GDS and the first whole sign-off run of the slice. Its detailed route came down to 27 markers and
+  was stopped.
+- The top's clock tree (a trial missed hold at FF by 25 ps and insertion by 26 ps, with 15,000 hold buffers) and its
+  routing. At global route the top misses setup by 109 ps, mostly `scan_en` into the `reg_clk` registers under the flow's
+  one-period bound, and by 55 ps on `core_clk` (an east return-buffer pointer to `cl4_rd_data`).
 - Flat timing, the top's clock skew and insertion, and the top's scan shift, which need routed views.
 - One slice flop (`tg_wr_last`) is unknown for one cycle after reset in the four-state check (`reset_x` in `signoff/pending`).
 - The cell counts lie above the plan (below).
@@ -41,7 +45,7 @@ global-route parasitics.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 40 ps setup uncertainty | 1.25 ns | slice WNS +36.3 ps placed, +10.4 ps at global route; top WNS -38.7 ps placed | runs/xbar_slice_route.rst, runs/xbar_regions.rst |
+| Core clock at SS, 5% OCV, 40 ps setup uncertainty | 1.25 ns | slice WNS +36.3 ps placed, +10.4 ps at global route; top WNS -38.7 ps placed, -109.1 ps at global route (core_clk -55.0 ps) | runs/xbar_slice_route.rst, runs/xbar_regions.rst |
 | Placed timing before routing | WNS -62 ps or better | met at both levels | as above |
 | Hold at FF, 8 ps uncertainty | 0 ps | slice +15.0 ps at global route | runs/xbar_slice_route.rst |
 | Aggregate throughput, sustained workload | at least 6 beats per cycle | 7.55 | bench `workload` |
@@ -51,7 +55,7 @@ global-route parasitics.
 | Flops behind clock gates in the idle stretch | at least 95% | 99.74% | `make idle-power` |
 | Clock skew, slice | at most 100 ps | 51.2 ps at SS (placement estimate) | `make clock-check-slice` |
 | Clock insertion, slice | at most 595 ps | 316.3 ps at SS (placement estimate) | `make clock-check-slice` |
-| Clock skew and insertion, whole block | 100 ps, 595 ps | not yet measured | |
+| Clock skew and insertion, whole block | 100 ps, 595 ps | 79.0 ps and 621 ps at SS in a trial tree (estimate) | runs/xbar_clock.rst |
 | SLVT instances | at most 25% | slice 3.48%, top 1.55% | `make slvt-slice slvt-top` |
 | Banned cells in synthesized, placed and clock-tree netlists | 0 | 0 at both levels | `scripts/celllist.tcl report` |
 | Banned cells in the routed netlists | 0 | not yet measured | |
@@ -60,7 +64,7 @@ global-route parasitics.
 | Tracker depth | 20 to 32 | 20 | doc/spec.rst, Tracker and buffers |
 | Slice utilization and aspect | 50%, about 1:2 | 52.6%, 138.24 x 69.12 um core | `make check-floorplan-slice` |
 | Top aspect and plain channels | about 5:2, at most 10 um | 601.78 x 240.84 um (2.50:1), 7.78 um | runs/xbar_regions.rst |
-| Top global-route overflow | 0 | 0 (on the earlier slice abstract) | runs/xbar_regions.rst |
+| Top global-route overflow | 0 | 0 | runs/xbar_regions.rst |
 | Static IR drop, slice and top | 1.0% and 2.0% | not yet measured | |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | top 30 and 18, slice 26 and 19 | `signoff run --only mutants` |
