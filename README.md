@@ -114,7 +114,7 @@ comes first, because the top reads its views and GDS.
 
 | Level | Picture |
 |---|---|
-| Slice, placed | `runs/xbar_slice_place.png` |
-| Top, global-route congestion | `runs/xbar_grt_congestion.png` |
+| Slice, placed (run s4) | `runs/xbar_slice_place.png` |
+| Top, global-route congestion (run t3) | `runs/xbar_grt_congestion.png` |
 
 The table of runs is in `runs/README.rst`.
