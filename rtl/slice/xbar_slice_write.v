@@ -254,6 +254,16 @@ module xbar_slice_write (
 
     always @(posedge clk) begin
         if (!port_rst_n) begin
+            tg_wr_last <= 1'b0;
+        end else if (load_from_skid) begin
+            tg_wr_last <= skid_last;
+        end else if (load_from_memory) begin
+            tg_wr_last <= memory_last;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!port_rst_n) begin
             tg_wr_valid <= 1'b0;
         end else if (output_open) begin
             tg_wr_valid <= skid_valid | memory_move;
@@ -264,7 +274,6 @@ module xbar_slice_write (
         if (!rst_n) begin
             tg_wr_data <= 128'd0;
             tg_wr_tag <= 5'd0;
-            tg_wr_last <= 1'b0;
             skid_valid <= 1'b0;
             skid_data <= 128'd0;
             skid_tag <= 5'd0;
@@ -273,11 +282,9 @@ module xbar_slice_write (
             if (load_from_skid) begin
                 tg_wr_data <= skid_data;
                 tg_wr_tag <= skid_tag;
-                tg_wr_last <= skid_last;
             end else if (load_from_memory) begin
                 tg_wr_data <= {high_read_data, low_read_data};
                 tg_wr_tag <= memory_tag;
-                tg_wr_last <= memory_last;
             end
             if (load_from_skid) begin
                 skid_valid <= 1'b0;

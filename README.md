@@ -25,6 +25,7 @@ Closed:
 - RTL of both levels at full size, the reference scoreboard and the twelve-run bench. `signoff run --only
   lock,design,bench,coverage,mutants` passes at both levels.
 - Both protocol models (`make model`) finish without error.
+- The four-state reset check (`make reset-x`) passes.
 - Constraints for both levels and both modes. `signoff run --early` passes on the placed slice and on the top's netlist.
 - The slice through placement, clock tree and global route. The top through placement on the slice's placed abstract.
 
@@ -35,13 +36,13 @@ Open:
   routing. At global route the top misses setup by 109 ps, mostly `scan_en` into the `reg_clk` registers under the flow's
   one-period bound, and by 55 ps on `core_clk` (an east return-buffer pointer to `cl4_rd_data`).
 - Flat timing, the top's clock skew and insertion, and the top's scan shift, which need routed views.
-- One slice flop (`tg_wr_last`) is unknown for one cycle after reset in the four-state check (`reset_x` in `signoff/pending`).
 - The cell counts lie above the plan (below).
 
 ## Targets
 
-Figures come from commit `a4d14ad` of the RTL, with the runs named. Timing before routing uses placement or
-global-route parasitics.
+Layout figures come from the RTL of commit `a4d14ad`, with the runs named. Timing before routing uses placement or
+global-route parasitics. The later RTL change moves `tg_wr_last` to the slice's port reset, so that the four-state reset
+check passes; the bench, coverage and mutant figures are from that RTL, and it has not been through the flow yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
