@@ -91,6 +91,16 @@ column give the tool's lines, the cause and the fix.
      - 27 markers in pass 8
      - 27,799
      - xbar_slice_route.rst
+   * - s5
+     - Slice, tg_wr_last on the port reset (a14fcc7), clean checkout, 8 threads
+     - Placement
+     - +17.0
+     - 0
+     - -0.6 at SS
+     - not run
+     - not run
+     - 23,109, 3,644
+     - none (CI rehearsal)
    * - t1
      - Top on the slice's two-chain placed view
      - Global route
@@ -142,8 +152,9 @@ column give the tool's lines, the cause and the fix.
      - 65,261
      - xbar_clock.rst
 
-Runs s1 to s3 used the RTL of their commit. From s4 on both levels use the
-RTL of commit a4d14ad, which is the current one.
+Runs s1 to s3 used the RTL of their commit, s4, t3 and t4 the RTL of commit
+a4d14ad, and s5 the current RTL. Placement is repeatable only at a fixed
+thread count, and s4 ran on 6 threads, s5 on 8.
 
 Run t4 is a trial: its slice view is not one that the flow writes, so its
 figures stand only as the first measure of the top's tree.

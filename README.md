@@ -42,7 +42,8 @@ Open:
 
 Layout figures come from the RTL of commit `a4d14ad`, with the runs named. Timing before routing uses placement or
 global-route parasitics. The later RTL change moves `tg_wr_last` to the slice's port reset, so that the four-state reset
-check passes; the bench, coverage and mutant figures are from that RTL, and it has not been through the flow yet.
+check passes; the bench, coverage and mutant figures are from that RTL, which has been placed once on a clean checkout
+(run s5: slice WNS +17.0 ps, TNS 0 at SS, 23,109 cells) but not taken further.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
