@@ -28,10 +28,10 @@ if {$mode eq "func"} {
     set_case_analysis 1 [get_ports scan_en]
     # The reset pins drive the internal resets directly in shift mode
     set_case_analysis 1 [get_ports test_mode]
-} else {
-    # The flow times functional mode with the reset synchronizers in use
-    set_case_analysis 0 [get_ports test_mode]
 }
+# The flow leaves test_mode free, as it does scan_en. Held at 0, its net was
+# left out of port buffering and of repair, and reached the reset copies and
+# the slices at 3.7 ns of slew (run t8).
 
 # ENVIRONMENT
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -144,7 +144,8 @@ if {$mode eq "flow"} {
     set_max_delay -ignore_clock_latency [expr {8 * $core_period}] -from [get_ports scan_en] -to [get_clocks reg_clk]
 }
 
-# The core reads rp_write, rp_addr and rp_wdata straight from the pins. The master holds
-# them from a reg_clk edge before rp_req rises, and the request is registered one reg_clk
-# period later, so they get that period, outside delay included.
+# The core takes rp_write, rp_addr and rp_wdata straight from the pins into registers that
+# load on the synchronized request. The master holds them from a reg_clk edge before rp_req
+# rises, and the request is registered one reg_clk period later, so they get that period,
+# outside delay included.
 set_max_delay -ignore_clock_latency $reg_period -from [get_ports {rp_write rp_addr* rp_wdata*}] -to [get_clocks core_clk]

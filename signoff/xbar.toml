@@ -72,7 +72,7 @@ reason = "the core's acknowledge, taken back into reg_clk by a two-stage synchro
 [[crossing]]
 scheme = "qualified"
 from = ["rp_write", "rp_addr", "rp_wdata"]
-reason = "held by the register master from before rp_req rises until rp_ack rises, and used only once the synchronized request performs the access"
+reason = "held by the register master from before rp_req rises until rp_ack rises, and taken into core_clk registers through a clock gate that only the synchronized request opens, in the cycle in which it first reads high"
 
 [[crossing]]
 scheme = "qualified"

@@ -26,6 +26,12 @@ module xbar_reg_block (
     localparam [31:0] ID_VALUE = 32'h5842_0001;
 
     wire        request_synced;
+    wire        capture;
+    wire        capture_clk;
+    reg         taken;
+    reg         held_write;
+    reg  [5:0]  held_addr;
+    reg  [15:0] held_wdata;
     wire        perform;
     wire        write_access;
     reg  [31:0] register_value;
@@ -43,15 +49,42 @@ module xbar_reg_block (
         .sync_out (request_synced)
     );
 
-    // ACCESS
+    // CAPTURE
     // rp_write, rp_addr and rp_wdata cross from reg_clk without synchronizers. The master
-    // holds them from before rp_req rises until rp_ack rises, so they are stable whenever
-    // the synchronized request lets the core use them.
-    assign perform = rst_n & request_synced & ~acknowledge;
-    assign write_access = perform & rp_write;
+    // holds them from before rp_req rises until rp_ack rises. They are taken into core_clk
+    // registers in the cycle in which the synchronized request first reads high, through a
+    // clock gate opened only by that edge of the synchronizer's output, and the access
+    // works from those copies in the next cycle.
+    assign capture = rst_n & request_synced & ~taken;
+
+    xbar_clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (~rst_n | capture),
+        .test_enable (scan_en),
+        .gated_clk   (capture_clk)
+    );
+
+    always @(posedge capture_clk) begin
+        if (!rst_n) begin
+            held_write <= 1'b0;
+            held_addr <= 6'd0;
+            held_wdata <= 16'd0;
+        end
+        else begin
+            held_write <= rp_write;
+            held_addr <= rp_addr;
+            held_wdata <= rp_wdata;
+        end
+    end
+
+    // ACCESS
+    // taken follows the synchronized request one cycle later, so the access performs in
+    // the cycle after the capture, once, and the acknowledge rises at its end.
+    assign perform = rst_n & taken & ~acknowledge;
+    assign write_access = perform & held_write;
 
     always @(*) begin
-        case (rp_addr)
+        case (held_addr)
             6'h00:   register_value = ID_VALUE;
             6'h01:   register_value = {23'd0, spine_busy, slice_busy};
             6'h02:   register_value = {16'd0, priority_levels};
@@ -69,11 +102,11 @@ module xbar_reg_block (
 
     // Limits above 16 are stored as 16
     always @(*) begin
-        if (rp_wdata[4:0] > 5'd16) begin
+        if (held_wdata[4:0] > 5'd16) begin
             limit_value = 5'd16;
         end
         else begin
-            limit_value = rp_wdata[4:0];
+            limit_value = held_wdata[4:0];
         end
     end
 
@@ -82,15 +115,17 @@ module xbar_reg_block (
     // cycle after a write.
     always @(posedge clk) begin
         if (!rst_n) begin
+            taken <= 1'b0;
             acknowledge <= 1'b0;
             priority_update <= 1'b0;
             limit_update <= 8'd0;
         end
         else begin
-            acknowledge <= request_synced;
-            priority_update <= write_access & (rp_addr == 6'h02);
+            taken <= request_synced;
+            acknowledge <= taken;
+            priority_update <= write_access & (held_addr == 6'h02);
             for (c = 0; c < 8; c = c + 1) begin
-                limit_update[c] <= write_access & (rp_addr == {3'b001, c[2:0]});
+                limit_update[c] <= write_access & (held_addr == {3'b001, c[2:0]});
             end
         end
     end
@@ -120,11 +155,11 @@ module xbar_reg_block (
             credit_limit <= {8{5'd16}};
         end
         else begin
-            if (rp_addr == 6'h02) begin
-                priority_levels <= rp_wdata[15:0];
+            if (held_addr == 6'h02) begin
+                priority_levels <= held_wdata;
             end
             for (k = 0; k < 8; k = k + 1) begin
-                if (rp_addr == {3'b001, k[2:0]}) begin
+                if (held_addr == {3'b001, k[2:0]}) begin
                     credit_limit[k*5 +: 5] <= limit_value;
                 end
             end
@@ -138,7 +173,7 @@ module xbar_reg_block (
         if (!rst_n) begin
             read_data <= 32'd0;
         end
-        else if (rp_write) begin
+        else if (held_write) begin
             read_data <= 32'd0;
         end
         else begin
