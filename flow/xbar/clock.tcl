@@ -3,6 +3,13 @@ set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 source $::env(DESIGN_DIR)/views.tcl
 
+# REPAIR MARGINS
+# The repair after the tree keeps more margin at the top than in the slice.
+# Run t8's routed, extracted layout read hold 16 ps short at SS and 9 ps at
+# FF against the 10 ps kept here, and setup up to 76 ps short.
+set hold_margin 20    ;# ps
+set setup_margin 30   ;# ps
+
 proc micron {value} {
     global dbu
     return [expr {double($value) / $dbu}]
@@ -120,6 +127,7 @@ set east_xs [lmap x $column_xs {expr {$x >= $clock_x ? $x : [continue]}}]
 
 set trunk_net [clock_buffer clock_trunk BUFx24_ASAP7_75t_L $clock_x $spine_y $clock_net]
 set tap_index 0
+set tap_points {}
 foreach side {west east} xs [list $west_xs $east_xs] {
     set branch_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set branch_net [clock_buffer clock_trunk_$side BUFx24_ASAP7_75t_L $branch_x $spine_y $trunk_net]
@@ -133,6 +141,7 @@ foreach side {west east} xs [list $west_xs $east_xs] {
                 }
             }
         }
+        lappend tap_points [list $x $tap_net]
         utl::report [format "Slice clock tap %d at x %.2f um on the %s branch at x %.2f um" \
             $tap_index [micron $x] $side [micron $branch_x]]
         incr tap_index
@@ -158,6 +167,75 @@ proc slice_register_mean {} {
     }
     return [expr {[mean $arrivals] * 1e12 + $slice_tree}]
 }
+
+# RESET COPIES
+# Each slice's reset copy stands beside the slice, and the tree builder hung
+# them with the centre and east copies on one branch of its register tree:
+# on run t8 a repair buffer drove six of them across the band, behind ten
+# padding buffers, and they were the latest registers of the block (601 to
+# 617 ps at SS against the 595 ps target). The reset registers are taken
+# off the tree and grouped by the nearest slice clock tap and by the side of
+# the band they stand on. Each group gets a leaf driver of its own at its
+# centre, fed by the tap, and the leaf balance below brings it to the
+# target like any early leaf.
+set reset_leaf_master BUFx12_ASAP7_75t_L
+set reset_groups [dict create]
+foreach inst [$block getInsts] {
+    if {![string match u_core_reset.* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    lassign [$clock_pin getAvgXY] found x y
+    set nearest ""
+    foreach point $tap_points {
+        if {$nearest eq "" || abs($x - [lindex $point 0]) < abs($x - [lindex $nearest 0])} {
+            set nearest $point
+        }
+    }
+    set side [expr {$y >= $spine_y ? "north" : "south"}]
+    dict lappend reset_groups [list [lindex $nearest 0] $side] [list $clock_pin $x $y [lindex $nearest 1]]
+}
+if {![dict size $reset_groups]} {
+    error "clock tree: no reset register found under u_core_reset"
+}
+set reset_leaf_count 0
+set orphan_nets {}
+dict for {key members} $reset_groups {
+    set x [mean [lmap member $members {lindex $member 1}]]
+    set y [mean [lmap member $members {lindex $member 2}]]
+    set net [clock_buffer clock_reset_leaf_$reset_leaf_count $reset_leaf_master $x $y [lindex $members 0 3]]
+    foreach member $members {
+        set clock_pin [lindex $member 0]
+        lappend orphan_nets [$clock_pin getNet]
+        $clock_pin disconnect
+        $clock_pin connect $net
+    }
+    utl::report [format "Reset leaf %d: %d reset registers at x %.2f um, y %.2f um, on the tap at x %.2f um" \
+        $reset_leaf_count [llength $members] [micron $x] [micron $y] [micron [lindex $key 0]]]
+    incr reset_leaf_count
+}
+
+# Tree buffers left with no load are taken out, up the tree
+set removed_buffers 0
+while {[llength $orphan_nets]} {
+    set next {}
+    foreach net [lsort -unique $orphan_nets] {
+        if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} {
+            continue
+        }
+        set driver [[lindex [$net getITerms] 0] getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            continue
+        }
+        set input [$driver findITerm A]
+        lappend next [$input getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed_buffers
+    }
+    set orphan_nets $next
+}
+utl::report "Reset registers: $reset_leaf_count leaf drivers, $removed_buffers tree buffers left without load taken out"
 
 # LEAF BALANCE
 # The tree builder left its leaf groups spread over 120 ps at the slow

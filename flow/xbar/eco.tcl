@@ -59,6 +59,7 @@ if {$setup_before < 0 || $hold_before < $hold_margin || [dict size $marked] > 0}
     repair_design
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+    sequential_and_clock_cells_to_lvt
 
     # Cells that kept their master are locked while the new and resized
     # ones are legalized, so that the routed layout around them stays.

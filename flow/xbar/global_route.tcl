@@ -133,10 +133,17 @@ estimate_parasitics -global_routing
 # router builds (trunk_route.tcl): on run t6 its detour made the slices'
 # clock 125 ps late, and hold repair against it found 1,598 endpoints and
 # did not finish in 45 minutes. Hold is judged again on the routed layout.
+# On run t8 the routed, extracted layout read setup 76 ps worse than this
+# stage on the return crossbar, where an OR3x1 drove 21 fF at 338 ps of
+# slew and an SDFHx1 drove five loads at 225 ps, both within their limits
+# on the estimates. Repair here therefore keeps a margin of a fifth on
+# slew and capacitance, and 40 ps on setup.
+set setup_margin 40   ;# ps
 if {$after_tree} {
     report_stage ${stage}_before_repair
-    repair_design
+    repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
+    sequential_and_clock_cells_to_lvt
     global_route -start_incremental
     detailed_placement
     # The first pass may leave a few overflows, which stop an incremental

@@ -14,7 +14,10 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2 - 
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$m8_pitch / 2 - 1.6}] -pitch $m8_pitch -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$m9_pitch / 2 - 1.6}] -pitch $m9_pitch -offset 6.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# pdngen's default V6 arrays in the M2 to M7 stacks put cuts 34 nm apart
+# against the 45 nm rule (67,830 V6.S.1-2-3 markers on run t8), so the
+# stacks take the slices' cut pitch.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 # Default M8 to M9 arrays break the cut spacing rule, so cuts are spread
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114

@@ -13,7 +13,9 @@ if {[info commands yosys] ne ""} {
     set macro_masters {xbar_slice}
 }
 set clock_gate_cell ICGx1_ASAP7_75t_R
-set dont_use_cells {DFFHQx4_ASAP7_75t_*}
+# Flops and clock gates stay at LVT, as the plan keeps them: repair may
+# not pick their SLVT masters.
+set dont_use_cells {DFFHQx4_ASAP7_75t_* SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
 
 # FLOORPLAN
 set die_aspect 2.5         ;# width over height

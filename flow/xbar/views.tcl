@@ -72,3 +72,32 @@ proc report_flat_clock {stage} {
     close $channel
     puts [join $lines "\n"]
 }
+
+# SEQUENTIAL AND CLOCK CELLS AT LVT
+# The plan keeps flops, clock gates and clock buffers at LVT. Repair may
+# still put SLVT buffers on clock nets: run t8 ended with six SLVT flops
+# and eleven SLVT clock buffers, among them the two long-wire buffers under
+# the clock entry. Each goes back to the LVT master of the same footprint,
+# which moves no cell and needs no new route.
+proc sequential_and_clock_cells_to_lvt {} {
+    set swapped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_SL$} $master_name -> base]} {
+            continue
+        }
+        set clock_cell [regexp {^(SDF|DFF|ICG|DHL|DLL)} $base]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                set clock_cell 1
+            }
+        }
+        if {$clock_cell} {
+            $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+            incr swapped
+        }
+    }
+    utl::report "$swapped SLVT flops, clock gates and clock buffers swapped to LVT"
+    return $swapped
+}
