@@ -121,6 +121,16 @@ if {$mode eq "flow"} {
 # its synchronizer, in shift mode every flop of its domain. Bound the pin to those flops by
 # one core_clk period so that release lands within a cycle everywhere.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n reg_rst_n}]
+if {$mode eq "flow"} {
+    # The flow leaves test_mode free, so the pins also reach every flop through the scan-test
+    # bypass, which shift mode bounds by its own 10 ns period; the flow gives those paths that
+    # bound too. The functional path, into each synchronizer's first stage, keeps one core
+    # period. On run t9's first global route the 1.25 ns bound on the bypass made 79 ps of
+    # setup misses that neither sign-off mode has.
+    set_max_delay -ignore_clock_latency [expr {8 * $core_period}] -from [get_ports {core_rst_n reg_rst_n}]
+    set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n reg_rst_n}] \
+        -to [get_cells {u_core_reset.u_sync.u_sync.stage1* u_reg_reset.u_sync.stage1*}]
+}
 # A reset pin has no clock, so it has no hold requirement
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 

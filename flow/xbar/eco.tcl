@@ -62,7 +62,20 @@ if {$setup_before < 0 || $hold_before < $hold_margin || [dict size $marked] > 0}
     sequential_and_clock_cells_to_lvt
 
     # Cells that kept their master are locked while the new and resized
-    # ones are legalized, so that the routed layout around them stays.
+    # ones are legalized, so that the routed layout around them stays. New
+    # cells keep a site free on either side: on run t8 the route after the
+    # ECO stopped on pins of untouched flops without an access point
+    # (DRT-1231). A new cell legalized against such a pin may take its
+    # access; that cause was not confirmed on run t8's database.
+    set new_cells {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $masters [$inst getName]]} {
+            lappend new_cells [$inst getName]
+        }
+    }
+    if {[llength $new_cells]} {
+        set_placement_padding -instances $new_cells -left 1 -right 1
+    }
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
