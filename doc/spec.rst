@@ -1030,7 +1030,7 @@ the ports and found none, for the reason given. They stay in the count.
      - Every read of the count needs a read job or beat in a slot allocated
        after the reset, and allocation clears the count. No response to a
        command from before the reset may follow it
-   * - Top 109, ``xbar_slice_read.v`` line 200, reset of ``slot_cluster``
+   * - Top 110, ``xbar_slice_read.v`` line 200, reset of ``slot_cluster``
        removed in slice 2
      - A slot's cluster is read only when its read job is popped, and it was
        written when the slot was allocated after the reset

@@ -1310,6 +1310,7 @@ module xbar_tb;
     int depth_limits[3] = '{2, 5, 16};
     xbar_request waiting[$];
     longint arrivals_before;
+    longint stopped_arrivals [CLUSTERS];
     longint line;
     int limit_now [CLUSTERS];
     int zeroed = -1;
@@ -1349,9 +1350,40 @@ module xbar_tb;
     foreach (waiting[position]) wait_done(waiting[position], 3000, "command of cluster 3 after limits 4, 0, 16");
     waiting.delete();
 
-    // queue depth at limits 1, 2, 5 and 16 for every target of cluster 7
     traffic_on = 0;
     drain(4000);
+
+    // limit 0 and then 16 on clusters 4 to 7, whose register addresses have bit 2 set
+    // The clusters are idle when limit 0 is written, so their first commands meet eligibility bits that only the
+    // write's update can have cleared.
+    for (int stopped = 4; stopped < CLUSTERS; stopped++) begin
+      reg_write(8 + stopped, 0);
+      reg_expect(8 + stopped, 0);
+    end
+    wait_cycles(10);
+    for (int stopped = 4; stopped < CLUSTERS; stopped++) begin
+      stopped_arrivals[stopped] = board.arrivals[stopped];
+      cluster[stopped].blocked_allowed = 1;
+      for (int index = 0; index < 6; index++) begin
+        waiting.push_back(send(stopped, 1'(index % 2), (3 * index + stopped) % 8, 1 + index,
+                               line_address(fresh_line(), 0)));
+      end
+    end
+    wait_cycles(100);
+    for (int stopped = 4; stopped < CLUSTERS; stopped++) begin
+      if (board.arrivals[stopped] != stopped_arrivals[stopped]) begin
+        board.fail($sformatf("a command of cluster %0d was granted at credit limit 0", stopped));
+      end
+      if (cluster[stopped].outstanding_count == 0) begin
+        board.fail($sformatf("cluster %0d had no command waiting at credit limit 0", stopped));
+      end
+      reg_write(8 + stopped, 16);
+    end
+    foreach (waiting[position]) wait_done(waiting[position], 800, "command of clusters 4 to 7 at credit limit 0");
+    for (int stopped = 4; stopped < CLUSTERS; stopped++) cluster[stopped].blocked_allowed = 0;
+    waiting.delete();
+
+    // queue depth at limits 1, 2, 5 and 16 for every target of cluster 7
     for (int t = 0; t < TARGETS; t++) begin
       int base;
       int accepted;
