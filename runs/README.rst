@@ -352,14 +352,55 @@ column give the tool's lines, the cause and the fix.
      - 0
      - 63,288
      - xbar_top_route.rst
+   * - t9
+     - Top on s10's global-route views (732f69f): register capture, free test_mode, V6 cut pitch, reset leaves
+     - Placement
+     - -91.7 (ideal clock)
+     - -268.3
+     - +21.1 at SS
+     - not run
+     - not run
+     - 52,720
+     - xbar_top_t9.rst
+   * - t9
+     - same
+     - Clock tree, repaired (20 ps hold margin)
+     - -17.1
+     - -17.1
+     - +19.8 at FF
+     - not run
+     - not run
+     - 70,926
+     - xbar_top_t9.rst
+   * - t9
+     - same
+     - Global route after the tree, repaired with margins
+     - -99.4
+     - -385.6
+     - -35.8 at FF
+     - 0
+     - not run
+     - 71,319, 10,409.7
+     - xbar_top_t9.rst
+   * - t9
+     - same; no ECO, final stage on the routed layout
+     - Final, extracted, routed slice views
+     - -46.5
+     - -162.5
+     - -7.6 at FF
+     - 0
+     - 0, sign-off DRC passes
+     - 71,319, 10,409.7
+     - xbar_top_t9.rst
 
 Runs s1 to s3 used the RTL of their commit, s4, t3 and t4 the RTL of commit
 a4d14ad, and s5 to s10 the RTL of a14fcc7, which is
-the current slice RTL. Runs t5 to t8 used the spine RTL of e238e5d, the
-current one. Placement is repeatable only at a fixed
+the current slice RTL. Runs t5 to t8 used the spine RTL of e238e5d, and
+t9 that of 732f69f; the current spine RTL is newer than any layout. Placement is repeatable only at a fixed
 thread count, and s4 ran on 6 threads, s5, s6 and s7 on 8, s8 on 4 up to
 global route and 10 after, s10 on 6 up to placement and 8 after, t6 on 5,
-and t7 and t8 on 6 up to global route and 7 for detailed routing.
+t7 and t8 on 6 up to global route and 7 for detailed routing, and t9 on 6
+up to global route and 8 after.
 
 Run t4 is a trial: its slice view is not one that the flow writes, so its
 figures stand only as the first measure of the top's tree.

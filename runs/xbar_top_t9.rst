@@ -79,3 +79,81 @@ pins 336 to 365 ps at SS, against 272 to 275 ps after the tree, and the
 setup misses are the slices' scan outputs (``scan_out[23]`` from slice 7)
 and the hold misses target inputs into slice 2 (``tg2_rd_data[79]``). On
 t8 the detailed route's M6 trunk brought those pins back to 281 to 288 ps.
+
+Detailed route
+--------------
+
+The router started from 39,109 markers and ended clean::
+
+    [INFO DRT-0199]   Number of violations = 39109.
+    ...
+    [INFO DRT-0195] Start 49th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0195] Start 50th guides tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 12:58:13, elapsed time = 02:20:28, memory = 41050.70 (MB), peak = 44910.77 (MB)
+
+From the 21st iteration on, the last markers were M3 shorts between
+signal nets and VDD or VSS at the grid's M2-to-M7 via stacks, which now
+carry the wider cut pitch (for example ``net:VDD net:net32614`` at
+(310.72, 123.91) on M3); they took until the 50th iteration. The route
+ran 8,428 s on 8 threads, against the stage's 3 h time-out, which was
+lifted for this run by stopping the time-out's own process, so the stage's
+line in ``times.log`` (7,321 s) is the time at which that was done, not
+the route's. The peak of 44.9 GB leaves 2 GB of the machine's 47 GB: no
+other large job may run beside a top route.
+
+Final stage without the ECO
+---------------------------
+
+The ECO was not run on t9: its route needs about as much memory as the
+detailed route, and the whole sign-off run was started instead
+(``make final-top gds-top TOP_FINAL_INPUT=5_3_fill``, 223 s on 8 threads;
+GDS in 37 s). The final stage's extracted timing, both corners in one
+session, each reading the SPEF::
+
+    setup_wns_SS_ps       -46.5
+    setup_tns_SS_ps       -162.5
+    hold_wns_SS_ps        21.4
+    hold_wns_FF_ps        -7.6
+    hold_tns_FF_ps        -37.8
+
+against -75.8 ps, -695.0 ps, -15.9 ps and -8.7 ps on t8. The worst setup
+paths are now the scan inputs of the east slices, from the west edge's
+pins across the die through BUFx3 repeaters (``scan_in[21]`` into slice 7,
+-46.5 ps; ``scan_in[23]`` -31.5 ps; ``scan_in[22]`` -23.6 ps), then the
+return crossbar (``u_return_west.g_slice[2]`` to ``cl1_rd_data[37]``,
+-14.7 ps) and ``cl4_wr_valid`` into port 4's stage clock gate (-12.9 ps).
+The hold misses at FF are five paths into the return buffers and the
+credit banks, -7.6 ps at worst.
+
+The final stage's report lists 62 pins over the 320 ps slew limit at SS,
+up to 417 ps. They are the inputs of AO222 cells of the return crossbar,
+each select net driven by one BUFx6f into about 55 loads
+(``place32561`` drives ``net32560`` into 56 pins): within limit on the
+global route's estimates with a fifth of margin, and over it once routed.
+``test_mode`` now drives two BUFx16f buffers (``wire14254``,
+``wire14260``) and is not among them.
+
+Own checks on the routed top
+----------------------------
+
+- ``make slvt-top``: 1.95% SLVT of 71,319 cells, no SLVT flop, clock gate
+  or clock cell. Passes (t8: six SLVT flops and eleven SLVT clock cells).
+- ``make banned-routed``: 0 banned of 2,576,275 instances at the top and
+  0 of 197,179 in the slice. Passes.
+- ``make clock-check-top``: skew 145.4 ps and insertion 632.7 ps at SS,
+  125.9 and 502.7 ps at TT, 123.1 and 434.3 ps at FF. Fails on skew at
+  every corner and on insertion at SS (t8: 117.8 and 624.5 ps at SS). The
+  earliest register is now the core reset synchronizer's first stage
+  (487.4 ps at SS): the reset leaves were balanced on placement
+  parasitics to the leaf balance's target of 537.8 ps, and arrive about
+  50 ps before it once routed.
+  The latest are return-buffer entries behind their clock gates
+  (``u_return_east.g_slice[0]``, 632.7 ps).
+- ``make flat-timing`` (both levels' final netlists, each copy's SPEF, one
+  corner a session): ``func`` setup -71.9 ps at SS (TNS -993.3 ps) and
+  hold +19.9 ps, hold -15.4 ps at FF (TNS -155.8 ps); ``shift`` setup
+  +5,273.5 ps at SS and hold +6.1 ps at FF. Fails in ``func``.
+- ``make scan-shift-top``: 31 chains, 46,118 flops, 0 failed chains.
+  Passes.

@@ -9,7 +9,7 @@ for ordering, pulls write data into a 64-beat write buffer and holds returned re
 all. The spine holds the command arbiter with its credit counters, the write-pull arbiters, the write-bus broadcast, the
 return crossbar and the register block.
 
-![Routed top with its eight slices (run t8, final stage without the ECO)](runs/xbar_route.png)
+![Routed top with its eight slices (run t9, final stage without the ECO)](runs/xbar_route.png)
 
 ![Routed slice (run s10)](runs/xbar_slice_route.png)
 
@@ -39,58 +39,62 @@ Closed:
   skew and insertion at three corners, and scan shift through its three chains.
 
 Open:
-- Top (run t8, on s10's views after its global route; `runs/xbar_trunk.rst`, `runs/xbar_top_route.rst`): built again
-  from commit `202f9c5` with the recorded figures to global route, then routed for the first time. Detailed routing
-  ended clean (0 markers at iteration 35, 2 h 8 min on 7 threads). The ECO stage, which repairs slew, setup and hold on
-  the extracted layout, did not complete: its route stopped twice on a pin without an access point (`DRT-1231`), and
-  the routed layout was finished without it (`make final-top gds-top TOP_FINAL_INPUT=5_3_fill`). That final database,
-  netlist, SPEF and GDS read setup -75.8 ps at SS (return crossbar into cluster 2's read-data registers) and hold
-  -8.7 ps at FF and -15.9 ps at SS. The `test_mode` port net has no buffer (3.7 ns of slew at the reset copies), since
-  the flow's repair skips nets under case analysis. The flat clock check reads 117.8 ps of skew and 624.5 ps of
-  insertion at SS, both over target; six reset copies behind one repair buffer on the padded register tree are the
-  latest registers. SLVT is 2.06% of the top's cells, but six flops and eleven clock buffers are SLVT against the plan.
-  The top's first whole sign-off run on this layout (`runs/signoff_xbar.txt`) had not finished when these records were
-  written: lock, size, structure, design, bench, coverage, mutants, equivalence, the RTL proof, gate-level simulation,
-  placement, grid, power, parasitics, corners, macros and LVS pass (structure in a run of its own after its
-  configuration was fixed); slack, electrical, crossings and DRC (67,830 V6
-  spacing markers in the top grid's M2-to-M7 via stacks) fail; routing, IR drop, clocks, constraints, exceptions,
-  levels, goals and record had not reported. Every open check stands in `signoff/pending`. The own idle-power check on
-  the routed databases had not finished either, so its figures below are still the placement estimates.
-- The RTL is unchanged since commits `a14fcc7` (slice) and `e238e5d` (spine). It is not yet declared frozen, because the
-  top's timing misses are not closed.
+- Top (run t9, RTL and flow of commit `732f69f`, on s10's views after its global route; `runs/xbar_top_t9.rst`): built
+  from synthesis with the register capture, the free `test_mode`, the grid's V6 cut pitch, reset leaves of their own, LVT
+  flops and clock cells, and wider repair margins. Global route ended with no overflow and the detailed route clean (0
+  markers after 50 iterations, 2 h 20 min on 8 threads, 44.9 GB peak). The ECO was not run on t9, and the final stage
+  took the routed layout as it stood (`make final-top gds-top TOP_FINAL_INPUT=5_3_fill`). Its whole sign-off run
+  (`runs/signoff_xbar.txt`, `signoff run signoff/xbar.toml -j 10`, started 2026-12-21 23:44) was
+  stopped at 01:25 to land this record, with routing, clocks, constraints, exceptions, levels, goals and record not yet
+  reported; they stand in `signoff/pending` as not seen to pass. Passed: lock, size, structure, design, bench,
+  equivalence, coverage, the RTL proof, gate-level simulation, mutants, grid, placement, macros, LVS, DRC (the 67,830 V6
+  markers of t8 are gone), power, parasitics and corners. Open: crossings (7 of 8: the access fields, see RTL below),
+  electrical (62 pins over the 320 ps slew limit at SS, at most 417 ps, on the return crossbar's select nets; `test_mode`
+  is buffered now) and slack (setup -42.0 ps at SS in `func` on 12 endpoints, worst the scan input of slice 7 across the
+  die; hold -7.6 ps at FF on 10 endpoints in both modes; output setup now passes). Static IR drop, measured at the top
+  for the first time, fails: 5.50% on VSS and 5.25% on VDD against 2%, worst inside slices 2 and 0 of the north row,
+  fed from the block's M9 pins alone; the grid needs rework.
+- Own checks on t9's routed top: SLVT share (1.95%, no SLVT flop or clock cell), banned cells (0 of 2,576,275) and flat
+  timing in `shift` pass; flat timing in `func` (setup -71.9 ps at SS, hold -15.4 ps at FF) and the clock check (skew
+  145.4 ps and insertion 632.7 ps at SS, skew 125.9 ps at TT and 123.1 ps at FF) fail. Scan shift passes through all 31 chains (46,118 flops), and
+  idle power is 3.15% of full load with 99.74% of flops gated (TT, routed, extracted).
+- RTL: the register port's access fields are now registered on `reg_clk` with the request (commit @@RTL2@@), after t9's
+  crossing check read the pins as asynchronous data with no synchronizer out of their domain. Bench, coverage, mutants
+  and the four-state reset check pass on it; no layout has this RTL yet, so t9's figures are of commit `732f69f`'s RTL.
+  With it, the RTL is frozen unless a sign-off finding calls for a change.
+
 ## Targets
 
 Slice figures come from run s10 (slice RTL of commit `a14fcc7`, flow of commit `0159b8c`, built again on `202f9c5`) and
-its whole sign-off run, top figures from run t8 (RTL of commit `e238e5d`, flow of commit `202f9c5` to detailed route and
-`1e18160` for the final stage without the ECO, on s10's views after its global route, with the routed slice's views for
-the final timing). Routed top figures rest on the flow's extraction. Paths into the register files are estimates at every
+its whole sign-off run, top figures from run t9 (RTL and flow of commit `732f69f`, final stage without the ECO, on s10's
+views after its global route, with the routed slice's views for the final timing) and its whole sign-off run. Routed top figures rest on the flow's extraction. Paths into the register files are estimates at every
 level, since their timing view is typical only. The bench, coverage and mutant figures are from the current RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 40 ps setup uncertainty | 1.25 ns | slice +10.7 ps routed (sign-off, both modes); top routed -75.8 ps (final stage, extracted, no ECO), flat over both levels -117.1 ps in `func`, +5,221.5 ps in `shift` | s10, t8, `make flat-timing` |
-| Hold at FF, 8 ps uncertainty | 0 ps | slice +5.9 ps routed (sign-off); top routed -8.7 ps at FF and -15.9 ps at SS (no ECO), flat -8.7 ps at FF in `func`, +11.0 ps in `shift` | s10, t8, `make flat-timing` |
+| Core clock at SS, 5% OCV, 40 ps setup uncertainty | 1.25 ns | slice +10.7 ps routed (sign-off, both modes); top routed -42.0 ps in `func` (sign-off, 12 endpoints, scan inputs of slice 7; no ECO), passes in `shift`; flat over both levels -71.9 ps in `func`, +5,273.5 ps in `shift` | s10, t9, `make flat-timing` |
+| Hold at FF, 8 ps uncertainty | 0 ps | slice +5.9 ps routed (sign-off); top routed -7.6 ps at FF in both modes (sign-off, 10 endpoints; no ECO), SS and TT pass; flat -15.4 ps at FF in `func`, +6.1 ps in `shift` | s10, t9, `make flat-timing` |
 | Aggregate throughput, sustained workload | at least 6 beats per cycle | 7.55 | bench `workload` |
 | Read command latency, cluster to target port | at most 8 cycles | 6 | bench `latency` |
 | Read data latency, target port to cluster | at most 6 cycles | 4 | bench `latency` |
-| Idle standard-cell power | at most 15% of full load | 1.35% (estimate, TT, placement parasitics) | `make idle-power` |
-| Flops behind clock gates in the idle stretch | at least 95% | 99.74% | `make idle-power` |
+| Idle standard-cell power | at most 15% of full load | 3.15% (TT, both levels routed and extracted) | `make idle-power` on s10 and t9 |
+| Flops behind clock gates in the idle stretch | at least 95% | 99.74% (45,998 of 46,118 flops without a clock edge) | `make idle-power` on s10 and t9 |
 | Clock skew, slice, routed | at most 100 ps | 53.0 ps SS, 42.4 ps TT, 36.5 ps FF | `make clock-check-slice` on s10 |
 | Clock insertion, slice, routed | at most 595 ps | 301.8 ps SS, 224.3 ps TT, 180.9 ps FF | `make clock-check-slice` on s10 |
-| Clock skew and insertion, whole block | 100 ps, 595 ps | routed, flat: 117.8 and 624.5 ps at SS (both miss), 98.0 and 503.8 ps at TT, 91.9 and 437.7 ps at FF | `make clock-check-top` on t8 |
-| SLVT instances | at most 25% | slice 3.80% routed, top 2.06% routed (check fails: six SLVT flops and eleven SLVT clock buffers, which the plan keeps LVT) | `make slvt-slice slvt-top` |
-| Banned cells in synthesized, placed, tree and routed netlists | 0 | 0 at both levels at every stage; routed slice 0 of 197,179, routed top 0 of 2,593,068 (fill included) | `scripts/celllist.tcl report`, `make banned-routed` |
+| Clock skew and insertion, whole block | 100 ps, 595 ps | routed, flat: 145.4 and 632.7 ps at SS (both miss), 125.9 and 502.7 ps at TT, 123.1 and 434.3 ps at FF (skew misses) | `make clock-check-top` on t9 |
+| SLVT instances | at most 25% | slice 3.80% routed (s10), top 1.95% routed with no SLVT flop or clock cell (t9) | `make slvt-slice slvt-top` |
+| Banned cells in synthesized, placed, tree and routed netlists | 0 | 0 at both levels at every stage; routed slice 0 of 197,179 (s10), routed top 0 of 2,576,275 (t9, fill included) | `scripts/celllist.tcl report`, `make banned-routed` |
 | Slice cells (sign-off ceiling 40,000, plan 20,000) | | 24,218 synthesized, 26,977 routed | s10 |
-| Spine cells (sign-off ceiling 34,000, plan 17,000) | | 33,412 synthesized, 63,288 routed | t3, t8 |
+| Spine cells (sign-off ceiling 34,000, plan 17,000) | | 33,412 synthesized (t3), 71,319 routed with 15,540 hold buffers from the tree stage (t9) | t3, t9 |
 | Tracker depth | 20 to 32 | 20 | doc/spec.rst, Tracker and buffers |
 | Slice utilization and aspect | 50%, about 1:2 (plan: up to 1:2.3 if the spine does not route) | 51.1% routed, 156.06 x 68.04 um core (height over width 0.444) | `make floorplan-routed-slice` on s10 |
-| Top aspect and plain channels | about 5:2, at most 10 um | 673.06 x 269.46 um (2.50:1), 7.67 um, spine band 117.06 um | t8 |
-| Global-route overflow | 0 | slice 0; top 1 (M4) after its tree | s10, t8 |
-| Detailed-route markers | 0 | slice 0, and sign-off DRC passes; top 0 after detailed routing | s10, t8 |
-| Static IR drop, slice and top | 1.0% and 2.0% | slice 0.87% VDD, 0.75% VSS (sign-off); top not measured | s10 |
+| Top aspect and plain channels | about 5:2, at most 10 um | 673.06 x 269.46 um (2.50:1), 7.67 um, spine band 117.06 um | t9 |
+| Global-route overflow | 0 | slice 0; top 0 after its tree | s10, t9 |
+| Detailed-route markers | 0 | slice 0, and sign-off DRC passes; top 0 after detailed routing, and sign-off DRC passes | s10, t9 |
+| Static IR drop, slice and top | 1.0% and 2.0% | slice 0.87% VDD, 0.75% VSS (sign-off); top 5.25% VDD, 5.50% VSS (sign-off, misses) | s10, t9 |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | `signoff run --only coverage` |
-| Mutants | 26 of 30, 14 of 20 | top 30 and 19, slice 27 and 19 | `signoff run --only mutants` |
-| Scan shift through every chain | every chain | slice 3 chains routed (s10), top 31 chains routed (46,094 flops, 0 failed chains) | `make scan-shift-slice scan-shift-top` on s10 and t8 |
+| Mutants | 26 of 30, 14 of 20 | top 30 and 19 (current RTL), slice 27 and 19 | `signoff run --only mutants` |
+| Scan shift through every chain | every chain | slice 3 chains routed (s10), top 31 chains routed (46,118 flops, 0 failed chains, t9) | `make scan-shift-slice scan-shift-top` on s10 and t9 |
 
 The plan's sizes were first estimates. The slice came to 4,567 flops and about 24,000 cells at 20 tracker entries, so it
 has three scan chains; its core is 156.06 x 68.04 um. The spine came to 9,558 flops and about 33,400 cells after synthesis.
@@ -144,6 +148,6 @@ comes first, because the top reads its views and GDS, and its levels check reads
 | Slice, placed (run s4) | `runs/xbar_slice_place.png` |
 | Slice, routed (run s10) | `runs/xbar_slice_route.png` |
 | Top, global-route congestion (run t3) | `runs/xbar_grt_congestion.png` |
-| Top, routed (run t8, final stage without the ECO) | `runs/xbar_route.png` |
+| Top, routed (run t9, final stage without the ECO) | `runs/xbar_route.png` |
 
 The table of runs is in `runs/README.rst`.
