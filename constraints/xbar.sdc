@@ -135,9 +135,11 @@ if {$mode eq "flow"} {
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # REGISTER PORT CROSSING
-# The request is registered on reg_clk and crosses through a two-stage synchronizer, and the
-# acknowledge crosses back the same way. The read data is held by the core until the next
-# request. The clocks have no fixed phase, so each direction is bounded to one core_clk period.
+# The request and the access fields (write, address, write data) are registered on reg_clk.
+# The request crosses through a two-stage synchronizer, and the fields are held while it is
+# high; the acknowledge crosses back the same way. The read data is held by the core until the
+# next request. The clocks have no fixed phase, so each direction is bounded to one core_clk
+# period.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # No hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
@@ -153,9 +155,3 @@ if {$mode eq "flow"} {
     # shift rate, so it keeps the eight core cycles of its multicycle path there too.
     set_max_delay -ignore_clock_latency [expr {8 * $core_period}] -from [get_ports scan_en] -to [get_clocks reg_clk]
 }
-
-# The core takes rp_write, rp_addr and rp_wdata straight from the pins into registers that
-# load on the synchronized request. The master holds them from a reg_clk edge before rp_req
-# rises, and the request is registered one reg_clk period later, so they get that period,
-# outside delay included.
-set_max_delay -ignore_clock_latency $reg_period -from [get_ports {rp_write rp_addr* rp_wdata*}] -to [get_clocks core_clk]

@@ -409,10 +409,10 @@ The port uses a four-phase request and acknowledge on ``reg_clk``:
 
 #. The master drives ``rp_write``, ``rp_addr`` and ``rp_wdata`` and then
    raises ``rp_req``. It holds all four until ``rp_ack`` rises.
-#. The block takes ``rp_write``, ``rp_addr`` and ``rp_wdata`` into core-domain
-   registers in the core cycle in which the synchronized request first reads
-   high, performs the access from those copies in the next cycle, and raises
-   ``rp_ack``.
+#. The block registers ``rp_write``, ``rp_addr`` and ``rp_wdata`` on
+   ``reg_clk`` with ``rp_req``, takes those copies into core-domain registers
+   in the core cycle in which the synchronized request first reads high,
+   performs the access from them in the next cycle, and raises ``rp_ack``.
    For a read, ``rp_rdata`` is valid from the edge at which ``rp_ack`` rises
    until ``rp_ack`` falls.
 #. The master lowers ``rp_req``. The block then lowers ``rp_ack``, and the

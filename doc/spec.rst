@@ -500,16 +500,19 @@ list or return buffer holds something).
 
 The register port uses a four-phase request and acknowledge. ``rp_req`` is
 registered in the ``reg_clk`` domain and synchronized into ``core_clk`` with
-two flops. In the cycle in which the synchronized request first reads high
-with the core out of reset, a clock gate opened by that edge alone loads
-``rp_write``, ``rp_addr`` and ``rp_wdata`` into core registers. The core
-performs the access from those copies in the next cycle, holds read data in a
+two flops. ``rp_write``, ``rp_addr`` and ``rp_wdata`` are registered on
+``reg_clk`` at the same edge as the request and held while it is high. In
+the cycle in which the synchronized request first reads high with the core
+out of reset, a clock gate opened by that edge alone loads those copies
+into core registers. The core performs the access from them in the next
+cycle, holds read data in a
 core register and raises the acknowledge. That flop is synchronized back into
 ``reg_clk``, where ``rp_ack`` and ``rp_rdata`` are flops. ``rp_rdata`` loads
 when the synchronized acknowledge rises and is zero while ``rp_ack`` is low.
-Address and write data cross without synchronizers, because the handshake
-holds them stable for the whole access, and only registers whose clock gate
-follows from the synchronizer take them. These and the read data are the only
+Address and write data cross as ``reg_clk`` registers without
+synchronizers, because the handshake holds them stable for the whole
+access, and only registers whose clock gate follows from the synchronizer
+take them. These and the read data are the only
 qualified crossings besides the resets.
 
 Resets

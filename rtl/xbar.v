@@ -351,6 +351,9 @@ module xbar (
     wire [7:0]    slice_busy;
     wire          spine_busy;
     wire          port_request;
+    wire          port_write;
+    wire [5:0]    port_addr;
+    wire [15:0]   port_wdata;
     wire          core_acknowledge;
     wire [31:0]   core_read_data;
     wire [15:0]   priority_levels;
@@ -837,9 +840,9 @@ module xbar (
         .rst_n           (west_rst_n),
         .scan_en         (scan_en),
         .port_request    (port_request),
-        .rp_write        (rp_write),
-        .rp_addr         (rp_addr),
-        .rp_wdata        (rp_wdata[15:0]),
+        .port_write      (port_write),
+        .port_addr       (port_addr),
+        .port_wdata      (port_wdata),
         .acknowledge     (core_acknowledge),
         .read_data       (core_read_data),
         .slice_busy      (slice_busy),
@@ -855,9 +858,15 @@ module xbar (
         .rst_n            (reg_domain_rst_n),
         .scan_en          (scan_en),
         .rp_req           (rp_req),
+        .rp_write         (rp_write),
+        .rp_addr          (rp_addr),
+        .rp_wdata         (rp_wdata[15:0]),
         .rp_ack           (rp_ack),
         .rp_rdata         (rp_rdata),
         .port_request     (port_request),
+        .port_write       (port_write),
+        .port_addr        (port_addr),
+        .port_wdata       (port_wdata),
         .core_acknowledge (core_acknowledge),
         .core_read_data   (core_read_data)
     );

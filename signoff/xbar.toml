@@ -71,8 +71,8 @@ reason = "the core's acknowledge, taken back into reg_clk by a two-stage synchro
 
 [[crossing]]
 scheme = "qualified"
-from = ["rp_write", "rp_addr", "rp_wdata"]
-reason = "held by the register master from before rp_req rises until rp_ack rises, and taken into core_clk registers through a clock gate that only the synchronized request opens, in the cycle in which it first reads high"
+from = ["port_write", "port_addr", "port_wdata"]
+reason = "the access fields as registered on reg_clk, held for as long as the registered request is high, and taken into core_clk registers through a clock gate that only the synchronized request opens, in the cycle in which it first reads high"
 
 [[crossing]]
 scheme = "qualified"

@@ -6,9 +6,9 @@ module xbar_reg_block (
 
     // REGISTER PORT CROSSING
     input  wire        port_request,    // rp_req as registered on reg_clk
-    input  wire        rp_write,
-    input  wire [5:0]  rp_addr,
-    input  wire [15:0] rp_wdata,        // no register uses the upper half
+    input  wire        port_write,      // rp_write, rp_addr and rp_wdata as held on reg_clk
+    input  wire [5:0]  port_addr,
+    input  wire [15:0] port_wdata,
     output reg         acknowledge,
     output reg  [31:0] read_data,
 
@@ -50,11 +50,11 @@ module xbar_reg_block (
     );
 
     // CAPTURE
-    // rp_write, rp_addr and rp_wdata cross from reg_clk without synchronizers. The master
-    // holds them from before rp_req rises until rp_ack rises. They are taken into core_clk
-    // registers in the cycle in which the synchronized request first reads high, through a
-    // clock gate opened only by that edge of the synchronizer's output, and the access
-    // works from those copies in the next cycle.
+    // port_write, port_addr and port_wdata cross from reg_clk without synchronizers. The
+    // register port holds them for as long as port_request is high. They are taken into
+    // core_clk registers in the cycle in which the synchronized request first reads high,
+    // through a clock gate opened only by that edge of the synchronizer's output, and the
+    // access works from those copies in the next cycle.
     assign capture = rst_n & request_synced & ~taken;
 
     xbar_clock_gate u_capture_gate (
@@ -71,9 +71,9 @@ module xbar_reg_block (
             held_wdata <= 16'd0;
         end
         else begin
-            held_write <= rp_write;
-            held_addr <= rp_addr;
-            held_wdata <= rp_wdata;
+            held_write <= port_write;
+            held_addr <= port_addr;
+            held_wdata <= port_wdata;
         end
     end
 

@@ -4,9 +4,15 @@ module xbar_reg_port (
     input  wire        rst_n,
     input  wire        scan_en,
     input  wire        rp_req,
+    input  wire        rp_write,
+    input  wire [5:0]  rp_addr,
+    input  wire [15:0] rp_wdata,        // no register uses the upper half
     output reg         rp_ack,
     output reg  [31:0] rp_rdata,
     output reg         port_request,
+    output reg         port_write,
+    output reg  [5:0]  port_addr,
+    output reg  [15:0] port_wdata,
     input  wire        core_acknowledge,
     input  wire [31:0] core_read_data
 );
@@ -29,6 +35,24 @@ module xbar_reg_port (
         else begin
             port_request <= rp_req;
             rp_ack <= acknowledge_synced;
+        end
+    end
+
+    // ACCESS FIELDS
+    // Loaded at every reg_clk edge while no request is registered and held while one is.
+    // The edge that registers rp_req also takes the fields, which the master holds from
+    // before rp_req rises, so they stay unchanged for as long as port_request is high and
+    // cross to the core as registers of this domain.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            port_write <= 1'b0;
+            port_addr <= 6'd0;
+            port_wdata <= 16'd0;
+        end
+        else if (!port_request) begin
+            port_write <= rp_write;
+            port_addr <= rp_addr;
+            port_wdata <= rp_wdata;
         end
     end
 
