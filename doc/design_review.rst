@@ -79,10 +79,10 @@ check, and on both levels' synthesized netlists in the gate-level check.
        leaves the top 125 ps
      - Slice sign-off timing on the routed slice of run s10, which passes in
        both modes at every corner (whole run SIGNOFF PASS). Top sign-off
-       timing and flat timing on the routed top of run t8, which miss
-       (setup -75.8 ps and flat -117.1 ps, worst on internal
-       return-crossbar paths; of the output ports only scan_out[29] misses,
-       by 16.1 ps)
+       timing and flat timing on the routed top of run t9, which miss
+       (sign-off setup -42.0 ps and flat -71.9 ps in func; the worst
+       sign-off paths are the east slices' scan inputs, then the return
+       crossbar; every output port passes)
    * - S1
      - Several heads held on one line had no recorded order. A later command
        could overtake an earlier held one, or two held heads could each wait

@@ -157,3 +157,35 @@ Own checks on the routed top
   +5,273.5 ps at SS and hold +6.1 ps at FF. Fails in ``func``.
 - ``make scan-shift-top``: 31 chains, 46,118 flops, 0 failed chains.
   Passes.
+- ``make idle-power`` (both levels' routed netlists and SPEF, TT, the
+  workload's load and idle windows): idle power 3.15% of full load
+  (121.3 mW at load, 3.8 mW idle), 45,998 of 46,118 flops without a clock
+  edge while idle (99.74%). Passes.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/xbar.toml -j 10`` started at 23:44 on the final
+stage's files and was stopped at 01:25 to land these records
+(``signoff_xbar.txt``). Passed: lock, size, structure, design, bench,
+equiv, coverage, rtl, gatesim, mutants, grid, placement, macros, lvs,
+power, parasitics and corners; drc failed only on its pending row from
+t8, which is removed: the grid's V6 markers are gone. Open:
+
+- crossings, 7 of 8: ``u_reg_block.held_addr[0] takes rp_addr with no
+  select, enable or clock gate that follows from a listed synchroniser out
+  of asynchronous``. The pins are asynchronous data to the command, and
+  the request's synchronizer comes out of reg_clk. The RTL now registers
+  the fields on reg_clk with the request (``66d42c3``), which no layout
+  has yet.
+- electrical: 62 pins over 0.32 ns of slew at SS (36 at TT, 40 at FF),
+  worst 0.417 ns on the return crossbar's select nets.
+- slack: setup -42.0 ps at SS in func (12 endpoints, worst
+  ``scan_in[21]`` into slice 7), hold -7.6 ps at FF in both modes (10
+  endpoints).
+- ir, the top's first measure: 5.50% on VSS (38.5 mV in slice 2) and
+  5.25% on VDD (36.7 mV in slice 0) against 2%, over the block's M9 pins.
+
+Not reported when stopped: routing (its first tile named two Corner
+Spacing markers, on M2 and M5), clocks, sdc, constrained, exceptions,
+levels, goals and record.

@@ -58,7 +58,7 @@ Open:
   timing in `shift` pass; flat timing in `func` (setup -71.9 ps at SS, hold -15.4 ps at FF) and the clock check (skew
   145.4 ps and insertion 632.7 ps at SS, skew 125.9 ps at TT and 123.1 ps at FF) fail. Scan shift passes through all 31 chains (46,118 flops), and
   idle power is 3.15% of full load with 99.74% of flops gated (TT, routed, extracted).
-- RTL: the register port's access fields are now registered on `reg_clk` with the request (commit @@RTL2@@), after t9's
+- RTL: the register port's access fields are now registered on `reg_clk` with the request (commit 66d42c3), after t9's
   crossing check read the pins as asynchronous data with no synchronizer out of their domain. Bench, coverage, mutants
   and the four-state reset check pass on it; no layout has this RTL yet, so t9's figures are of commit `732f69f`'s RTL.
   With it, the RTL is frozen unless a sign-off finding calls for a change.
