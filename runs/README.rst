@@ -432,16 +432,67 @@ column give the tool's lines, the cause and the fix.
      - 31 after iteration 35, not written
      - 72,266
      - xbar_top_t10.rst
+   * - t11
+     - Top on s10's routed views (5c15572): t10 with the spine's supply stacks under every other M7 strap
+     - Global route after the tree; detailed route lost with its machine
+     - -183.1
+     - -635.8
+     - -65.9 at FF
+     - 0
+     - not read
+     - 72,213
+     - xbar_top_t11.rst
+   * - t12
+     - t11 repeated on s10's global-route views (5c15572), final stage on the routed views
+     - Placement
+     - -91.9 (ideal clock)
+     - -281.9
+     - +21.2 at SS
+     - not run
+     - not run
+     - 53,224, 8,304.0
+     - xbar_top_t12.rst
+   * - t12
+     - same
+     - Clock tree, repaired (20 ps hold margin)
+     - -27.8
+     - -27.8
+     - -12.8 at FF
+     - not run
+     - not run
+     - 71,367, 10,243.4
+     - xbar_top_t12.rst
+   * - t12
+     - same
+     - Global route after the tree, repaired with margins
+     - -105.3
+     - -331.9
+     - -53.2 at FF
+     - 0
+     - not run
+     - 71,628, 10,295.4
+     - xbar_top_t12.rst
+   * - t12
+     - same; no ECO, final stage on the routed layout
+     - Final, extracted, routed slice views
+     - -29.7
+     - -63.0
+     - -48.7 at FF
+     - 0
+     - 0 after 17 iterations
+     - 71,628, 10,295.4
+     - xbar_top_t12.rst
 
 Runs s1 to s3 used the RTL of their commit, s4, t3 and t4 the RTL of commit
 a4d14ad, and s5 to s10 the RTL of a14fcc7, which is
 the current slice RTL. Runs t5 to t8 used the spine RTL of e238e5d, and
-t9 that of 732f69f, and t10 that of 66d42c3, the current spine RTL. Placement is repeatable only at a fixed
+t9 that of 732f69f, and t10 to t12 that of 66d42c3, the current spine RTL. Placement is repeatable only at a fixed
 thread count, and s4 ran on 6 threads, s5, s6 and s7 on 8, s8 on 4 up to
 global route and 10 after, s10 on 6 up to placement and 8 after, t6 on 5,
 t7 and t8 on 6 up to global route and 7 for detailed routing, t9 on 6
-up to global route and 8 after, and t10 on 8 to placement, 6 for the tree
-and global route and 8 for detailed routing.
+up to global route and 8 after, t10 and t11 on 8 to placement, 6 for the tree
+and global route and 8 for detailed routing, and t12 on 6 up to global
+route and 8 for detailed routing.
 
 Run t4 is a trial: its slice view is not one that the flow writes, so its
 figures stand only as the first measure of the top's tree.
