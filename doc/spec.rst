@@ -1005,9 +1005,10 @@ The bounds that the bench checks:
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The sign-off mutation runs leave the mutants below alive. For each we looked
-for a legal stimulus under the interface's rules that shows a difference at
-the ports and found none, for the reason given. They stay in the count.
+The sign-off mutation runs leave the mutants below alive. For each, no
+legal stimulus under the interface's rules shows a difference at the ports,
+for the reason given; the reasons were worked out from the RTL, not by a
+proof. They stay in the count.
 
 .. list-table::
    :header-rows: 1
