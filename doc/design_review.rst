@@ -79,10 +79,11 @@ check, and on both levels' synthesized netlists in the gate-level check.
        leaves the top 125 ps
      - Slice sign-off timing on the routed slice of run s10, which passes in
        both modes at every corner (whole run SIGNOFF PASS). Top sign-off
-       timing and flat timing on the routed top of run t9, which miss
-       (sign-off setup -42.0 ps and flat -71.9 ps in func; the worst
-       sign-off paths are the east slices' scan inputs, then the return
-       crossbar; every output port passes)
+       timing and flat timing on the routed top of run t12 without the
+       ECO, which miss (sign-off setup -36.0 ps and flat -44.7 ps in func;
+       the 11 endpoints that miss are port clock gates' enables, return
+       crossbar registers and two slice input pins; no output port is
+       among them)
    * - S1
      - Several heads held on one line had no recorded order. A later command
        could overtake an earlier held one, or two held heads could each wait

@@ -82,5 +82,140 @@ and FF loaded together (``6_final.rpt``):
   within 62.2 ps; the routed tree spreads them over 144 ps, so the
   tree's balance does not hold once routed.
 
-The ECO stage (hold buffers on the extracted parasitics) and the whole
-sign-off run on this layout are in the sections below.
+Rebuild from an empty build folder
+----------------------------------
+
+The machine that ran t12 was replaced before its ECO stage and sign-off
+run ended, and the build folder was lost. Run t12 was built again from
+an empty build folder on commit ``017c9d7`` (flow, RTL and constraints
+as ``5c15572``), with the same thread counts: the slice (6 threads to
+placement, 8 after) and then the top
+(``make grt-top TOP_THREADS=6``, ``make route-top TOP_THREADS=8``, both
+with ``SLICE_ABSTRACT=build/xbar_slice/abstract_grt``). The slice gave
+s10's figures again (setup +10.7 ps, hold +5.9 ps), and its whole
+sign-off run again ended SIGNOFF PASS with 29 checks passed
+(``signoff_xbar_slice.txt``). The top gave the same figures at every
+stage: 71,628 cells after global route, setup -105.3 ps at SS and hold
+-53.2 ps at FF after its repair, the same marker counts in each
+iteration of the detailed route (37,767, 10,807, 9,359, 1,550, 549 ...),
+and a clean route, which took 1 h 27 min on this machine (5,435 s wall
+for the stage) at the same 40.4 GB peak.
+
+ECO stage on the rebuild
+------------------------
+
+``make eco-top TOP_THREADS=8 STAGE_TIMEOUT=80m`` on the routed layout,
+alone on the machine. The extraction session (136 s) read setup
+-33.7 ps at SS (TNS -96.7 ps) and hold -39.2 ps at SS and -48.6 ps at FF
+(TNS -2,143.0 ps), and wrote the parasitics. The ECO session then read
+them and repaired::
+
+    ECO: setup WNS before -33.7 ps at SS, hold WNS before -48.6 ps at FF
+    ECO: 0 signal nets in the detailed route's markers
+    [INFO RSZ-0034] Found 14 slew violations.
+    [INFO RSZ-0038] Inserted 3 buffers in 13 nets.
+    [INFO RSZ-0094] Found 22 endpoints with setup violations.
+        final |       0 |      14 |        0 |      0 |     3 |    +0.0% |  -33.731 |   -74012.1 |      -33.7 |      1 | scan_out[11]
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0046] Found 609 endpoints with hold violations.
+        final |       0 |     973 |            0 |    +0.1% |  10.001 |   0.000 | u_port4.wbus_data[98]$_SDFF_PN0_/D
+    [INFO RSZ-0032] Inserted 973 hold buffers.
+    ECO: 71614 unchanged cells locked during legalization
+    ECO: 976 cells added, 0 moved, 1920 nets to route again
+
+The setup miss that stays is ``scan_out[11]`` in ``func``: the third
+chain of slice 3 leaves the slice 547.6 ps after its clock pin (the
+slice's view) and crosses the die to its port on the west edge through
+seven buffers (about 490 ps), against the port's 40% budget; no resize
+mends a wire of that length. The hold figure after repair is an
+estimate, since the new buffers' wires have no parasitics yet
+(EST-0027).
+
+The incremental detailed route did not finish. Each of its attempts
+stopped on a pin without an access point, each time on a flop's scan
+enable that the ECO did not touch::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 60% with 2375 violations.
+    [ERROR DRT-1231] Pin u_return_west.g_slice\[3\].u_buffer.entry0\[86\]$_DFF_P_/SE does not have access point
+    ECO: detailed route stopped on 1 pins without access (attempt 1), 1 nets to route again
+    ...
+    [INFO DRT-0199]   Number of violations = 7161.
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 60% with 4621 violations.
+    [ERROR DRT-1231] Pin u_port3.entry1\[45\]$_DFF_P_/SE does not have access point
+    ECO: detailed route stopped on 1 pins without access (attempt 2), 1 nets to route again
+
+The third attempt stood at 8,152 markers at 80% of its first pass when
+the stage was stopped at 18:36, 67 minutes into the ECO session (35.3 GB),
+so that the sign-off run could have the rest of the session; the stage's
+80-minute limit would have stopped it within 15 minutes. The script's
+retry destroys only the wires of the net on the reported pin and starts
+the route again from its first pass, which costs 10 to 25 minutes an
+attempt, and each attempt met another pin. The free site kept beside
+each new cell did not prevent it (t8 met the same error on ``/D`` and
+``/SE`` pins). Not yet done: find every pin left without an access point
+before the route (the router's pin access on the legalized ECO
+placement) and move or pad the new cells beside them, rather than
+finding one pin per attempt.
+
+The final stage and the sign-off run therefore took the routed layout
+without the ECO (``TOP_FINAL_INPUT=5_3_fill``).
+
+Final stage and sign-off on the rebuild
+---------------------------------------
+
+``make final-top gds-top runs/xbar_route.png TOP_FINAL_INPUT=5_3_fill
+TOP_THREADS=8`` gave the figures of the first build's final stage again
+(setup -29.7 ps at SS, hold -48.7 ps at FF, TNS -63.0 and -2,164.4 ps),
+and the same picture.
+
+The whole sign-off of the top ran for the first time to its end, as five
+``--only`` runs with their own output folders (``signoff_xbar.txt``): the
+RTL checks while the top was routed, then DRC, then LVS with routing and
+antenna, and the rest side by side (18:41 to 20:17; DRC took 89 minutes,
+the timing, clock and constraint checks 88), and last bench with goals.
+Passed: lock, design, bench, coverage, mutants, size, structure,
+equivalence, the RTL proof, crossings (8 of 8: the registered access
+fields of ``66d42c3`` cure t9's miss), gate-level simulation, placement,
+grid, macros, power, parasitics, corners, static IR drop (1.67% VDD and
+1.61% VSS, over the top's 62 M9 pin shapes of each supply, against 2%;
+t9 read 5.25% and 5.50%), exceptions, constraints, SDC, LVS, routing
+(for the first time at the top) and DRC. Levels and goals pass apart
+from the pending rows that stood for them (``nothing fails under the
+pending row``), which are removed. Not applicable: antenna, frozen,
+rebuilt, faults. Open:
+
+- slack: setup -36.0 ps at SS in ``func`` on 11 of 29,384 endpoints
+  (141.4 ps in all): cluster inputs (``cl7_wr_valid``, ``cl4_wr_valid``,
+  ``cl0_rd_ready``) into port clock gates' enables, return-crossbar
+  registers, ``u_slice7/scan_in[0]`` and ``u_slice1/tg_wr_ready``; no
+  output port. Hold -48.7 ps at FF in both modes (82 and 81 endpoints),
+  -18.1 ps at SS and -22.6 ps at TT, worst the core reset's east copy and
+  the ``cl4_rd_ready`` input into ``cl4_rd_valid``.
+- electrical: 12 pins over the 320 ps slew limit at SS, worst 381.3 ps
+  at ``_48695_/Y``.
+- clocks: port skew 74.8 ps at SS and 66.4 ps at TT against 62.5 ps
+  (``cl4_rd_valid`` at 648.2 ps against a mean of 573.3 ps), and clock
+  slew 127.5 ps at TT against 60 ps on 7 pins, worst the register
+  request synchronizer's first stage.
+- record: no top row in ``runs/signoff.csv`` until a run without misses.
+
+Own checks (``make signoff-checks OWN_THREADS=3``, beside the sign-off
+runs): banned cells 0 of 2,580,318 in the routed top; SLVT 1.91%; idle
+power 3.00% of full load with 99.69% of flops without a clock edge
+(45,998 of 46,141); flat timing passes in ``shift`` (setup +5,246.8 ps,
+hold +32.1 ps at SS and +7.2 ps at FF) and misses in ``func`` (setup
+-44.7 ps at SS, TNS -1,111.5 ps; hold -30.8 ps at SS and -49.0 ps at FF);
+the clock check misses (skew 163.7, 145.5 and 136.0 ps and insertion
+658.9, 528.8 and 453.0 ps at SS, TT and FF). Scan shift passes through all 31 chains (46,141 flops, 0 failed), and the four-state reset check passes. The summary reads ``SIGN-OFF FAIL: 2 of 11 items failed`` (flat timing and the top clock check).
+
+Cause and next step
+-------------------
+
+Hold, slack and slew are what the ECO stage repairs, and it did not
+complete (above). The clock misses come from the tree: balanced on
+placement parasitics (62.2 ps spread at the tree stage), it spreads the
+spine's registers over 144 ps once routed, and no stage balances it again
+on routed parasitics. The next top run needs the ECO's pin-access fix and
+a clock balance on the global route's or the extracted parasitics.

@@ -9,7 +9,7 @@ for ordering, pulls write data into a 64-beat write buffer and holds returned re
 all. The spine holds the command arbiter with its credit counters, the write-pull arbiters, the write-bus broadcast, the
 return crossbar and the register block.
 
-![Routed top with its eight slices (run t9, final stage without the ECO)](runs/xbar_route.png)
+![Routed top with its eight slices (run t12, final stage without the ECO)](runs/xbar_route.png)
 
 ![Routed slice (run s10)](runs/xbar_slice_route.png)
 
@@ -35,80 +35,76 @@ Closed:
   among them timing in both modes at every corner, electrical (every port buffered), static IR drop (0.87% VDD, 0.75%
   VSS), the grid, DRC, LVS, equivalence, the RTL proof and gate-level simulation, and failed only `record`, on its own
   pending row, which is removed. The next whole run, on commit `b8d576c`, ends **SIGNOFF PASS** for the slice (29 passed;
-  not applicable: frozen, antenna, rebuilt, levels, faults; `runs/signoff_xbar_slice.txt`). The own checks pass on the routed slice: floorplan and scan targets, SLVT share, clock
-  skew and insertion at three corners, and scan shift through its three chains.
+  not applicable: frozen, antenna, rebuilt, levels, faults), and so does the run on the slice rebuilt once more from an
+  empty build folder on commit `017c9d7` (`runs/signoff_xbar_slice.txt`). The own checks pass on that routed slice: floorplan and scan targets, SLVT share (3.80%),
+  clock skew and insertion at three corners (53.0 and 301.8 ps at SS), and scan shift through its three chains.
 
 Open:
-- Top run t10 (commit `13bf83f`, `runs/xbar_top_t10.rst`): rebuilt from synthesis with the registered access fields, a
-  denser top grid (each supply's M7, M8 and M9 straps at 5.4, 5.4 and 10.8 um, after a trial on t9's layout read 1.67%
-  and 1.61% of static drop at sign-off's sources against 5.25% and 5.50%) and a fanout bound of 32 in the flow, on s10's
-  routed views. Placement, tree and global route completed (no overflow; setup -175.9 ps and hold -103.9 ps at FF on the
-  global router's own clock trunk, whose east leg gave the east slices' clock pins about 125 ps more than the west ones).
-  The detailed route came down from 50,549 markers to 101 in 19 iterations (3 h 6 min); its full optimization
-  iterations then took about 17 minutes each, on M3 shorts, which on t9 sat at the grid's via stacks, now twice as many.
-  It stood at 31 markers after 35 iterations; in the 36th (21 markers at half its tiles) the router grew to 40.2 GB
-  while a scratch drop analysis ran beside it, and the kernel's out-of-memory killer stopped it 4 h 23 min after its
-  start. It wrote no database, so t10 has no routed layout, no final stage and no sign-off run, and every top figure
-  below is still t9's; its route must run again, alone on the machine. A trial on t9's layout
-  kept the stacks under every other M7 strap outside the slices with the same drop (1.67%, 1.61%); the flow does not do
-  that yet.
-- Top (run t9, RTL and flow of commit `732f69f`, on s10's views after its global route; `runs/xbar_top_t9.rst`): built
-  from synthesis with the register capture, the free `test_mode`, the grid's V6 cut pitch, reset leaves of their own, LVT
-  flops and clock cells, and wider repair margins. Global route ended with no overflow and the detailed route clean (0
-  markers after 50 iterations, 2 h 20 min on 8 threads, 44.9 GB peak). The ECO was not run on t9, and the final stage
-  took the routed layout as it stood (`make final-top gds-top TOP_FINAL_INPUT=5_3_fill`). Its whole sign-off run
-  (`runs/signoff_xbar.txt`, `signoff run signoff/xbar.toml -j 10`, started 2026-12-21 23:44) was
-  stopped at 01:25 to land this record, with routing, clocks, constraints, exceptions, levels, goals and record not yet
-  reported; they stand in `signoff/pending` as not seen to pass. Passed: lock, size, structure, design, bench,
-  equivalence, coverage, the RTL proof, gate-level simulation, mutants, grid, placement, macros, LVS, DRC (the 67,830 V6
-  markers of t8 are gone), power, parasitics and corners. Open: crossings (7 of 8: the access fields, see RTL below),
-  electrical (62 pins over the 320 ps slew limit at SS, at most 417 ps, on the return crossbar's select nets; `test_mode`
-  is buffered now) and slack (setup -42.0 ps at SS in `func` on 12 endpoints, worst the scan input of slice 7 across the
-  die; hold -7.6 ps at FF on 10 endpoints in both modes; output setup now passes). Static IR drop, measured at the top
-  for the first time, fails: 5.50% on VSS and 5.25% on VDD against 2%, worst inside slices 2 and 0 of the north row,
-  fed from the block's M9 pins alone; the grid needs rework.
-- Own checks on t9's routed top: SLVT share (1.95%, no SLVT flop or clock cell), banned cells (0 of 2,576,275) and flat
-  timing in `shift` pass; flat timing in `func` (setup -71.9 ps at SS, hold -15.4 ps at FF) and the clock check (skew
-  145.4 ps and insertion 632.7 ps at SS, skew 125.9 ps at TT and 123.1 ps at FF) fail. Scan shift passes through all 31 chains (46,118 flops), and
-  idle power is 3.15% of full load with 99.74% of flops gated (TT, routed, extracted).
-- RTL: the register port's access fields are now registered on `reg_clk` with the request (commit 66d42c3), after t9's
+- Top run t12 (commit `5c15572`, spine RTL of `66d42c3`, `runs/xbar_top_t12.rst`): t10's flow with the spine's supply
+  stacks thinned to every other M7 strap, built on s10's global-route views, with the routed slice's views for the final
+  stage. Global route ended with no overflow (M3 at 27.8%), and the detailed route clean in 17 iterations (1 h 47 min
+  on 8 threads, 40.4 GB peak). Rebuilt from an empty build folder on commit `017c9d7` with the same thread counts, it
+  gave the same figures at placement, tree, global route and the detailed route's first pass. Without the ECO its final
+  stage reads setup -29.7 ps at SS and hold -48.7 ps at FF (the flow's extracted report), 12 pins over the 320 ps slew
+  limit, and flat clock skew 155.8 ps and insertion 648.2 ps at SS: the tree stage had the spine's registers within
+  62.2 ps on placement parasitics, and the routed tree spreads them over 144 ps.
+- ECO at the top (run t12 rebuilt): extraction and repair ran (973 hold buffers for 609 endpoints, 3 slew buffers), but
+  the incremental detailed route stopped on a pin without an access point (DRT-1231) in each of its attempts, each time
+  on an untouched flop's scan enable, and was stopped after 67 minutes; the final stage and sign-off took the routed
+  layout without the ECO. The pins without access must be found before the route (`signoff/pending`, `top_eco`).
+- Sign-off of the top on run t12 (without the ECO; `runs/signoff_xbar.txt`): every check ran to its end for the first
+  time, as five `--only` runs with their own output folders. Passed: lock, design, bench, coverage, mutants, size,
+  structure, equivalence, the RTL proof, crossings (8 of 8, with the registered access fields), gate-level simulation,
+  placement, grid, macros, power, parasitics, corners, static IR drop (1.67% VDD and 1.61% VSS against 2%; t9 read
+  5.25% and 5.50%), exceptions, constraints, SDC, LVS, routing and DRC; levels and goals pass apart from their stale
+  pending rows, now removed. Open: slack (setup -36.0 ps at SS in `func` on 11 endpoints, cluster inputs into port clock
+  gates' enables and the return crossbar; hold -48.7 ps at FF on 82 endpoints), electrical (12 pins over the 320 ps
+  slew limit, at most 381 ps), clocks (port skew 74.8 ps against 62.5 ps at SS; clock slew 127.5 ps against 60 ps at
+  TT on 7 pins) and record (no top row until a run without misses).
+- Own checks on the routed t12 (`make signoff-checks`): banned cells (0 of 2,580,318), SLVT share (1.91%), idle power
+  (3.00%, 99.69% of flops gated) and flat timing in `shift` pass; flat timing in `func` (setup -44.7 ps at SS, hold
+  -49.0 ps at FF) and the clock check (skew 163.7 ps and insertion 658.9 ps at SS; skew over at every corner) fail.
+  Scan shift passes through all 31 chains (46,141 flops), and the four-state reset check passes. The clock misses come from the tree, balanced on placement parasitics (62.2 ps spread) and spread over
+  144 ps once routed; no stage balances it again on routed parasitics.
+- RTL: the register port's access fields are registered on `reg_clk` with the request (commit 66d42c3), after run t9's
   crossing check read the pins as asynchronous data with no synchronizer out of their domain. Bench, coverage, mutants
-  and the four-state reset check pass on it; only t10, which is not yet routed, carries it, so t9's figures are of commit
-  `732f69f`'s RTL and the crossing check has not run on the new RTL.
-  With it, the RTL is frozen unless a sign-off finding calls for a change.
+  and the four-state reset check pass on it, and run t12 carries it. The RTL is frozen unless a sign-off finding calls
+  for a change.
 
 ## Targets
 
-Slice figures come from run s10 (slice RTL of commit `a14fcc7`, flow of commit `0159b8c`, built again on `202f9c5`) and
-its whole sign-off run, top figures from run t9 (RTL and flow of commit `732f69f`, final stage without the ECO, on s10's
-views after its global route, with the routed slice's views for the final timing) and its whole sign-off run. Routed top figures rest on the flow's extraction. Paths into the register files are estimates at every
-level, since their timing view is typical only. The bench, coverage and mutant figures are from the current RTL.
+Slice figures come from run s10 (slice RTL of commit `a14fcc7`, flow of commit `0159b8c`, built again on `202f9c5` and on
+`017c9d7`) and its whole sign-off run, top figures from run t12 (spine RTL of `66d42c3`, flow of `5c15572`, rebuilt on
+`017c9d7`; final stage without the ECO, on s10's views after its global route, with the routed slice's views for the final
+timing) and its sign-off, except the top's floorplan figures, which are run t9's (the floorplan has not changed since).
+Paths into the register files are estimates at every level, since their timing view is typical only. The bench, coverage
+and mutant figures are from the current RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 40 ps setup uncertainty | 1.25 ns | slice +10.7 ps routed (sign-off, both modes); top routed -42.0 ps in `func` (sign-off, 12 endpoints, scan inputs of slice 7; no ECO), passes in `shift`; flat over both levels -71.9 ps in `func`, +5,273.5 ps in `shift` | s10, t9, `make flat-timing` |
-| Hold at FF, 8 ps uncertainty | 0 ps | slice +5.9 ps routed (sign-off); top routed -7.6 ps at FF in both modes (sign-off, 10 endpoints; no ECO), SS and TT pass; flat -15.4 ps at FF in `func`, +6.1 ps in `shift` | s10, t9, `make flat-timing` |
+| Core clock at SS, 5% OCV, 40 ps setup uncertainty | 1.25 ns | slice +10.7 ps routed (sign-off, both modes); top routed -36.0 ps in `func` (sign-off, 11 of 29,384 endpoints, worst the `cl7_wr_valid` input into a clock gate's enable; no ECO), passes in `shift`; flat over both levels -44.7 ps in `func` (TNS -1,111.5 ps), +5,246.8 ps in `shift` | s10, t12, `make flat-timing` |
+| Hold at FF, 8 ps uncertainty | 0 ps | slice +5.9 ps routed (sign-off); top routed -48.7 ps at FF in both modes (sign-off, 82 endpoints in `func`, 81 in `shift`; -18.1 ps at SS and -22.6 ps at TT; no ECO); flat -49.0 ps at FF and -30.8 ps at SS in `func`, +7.2 ps at FF and +32.1 ps at SS in `shift` | s10, t12, `make flat-timing` |
 | Aggregate throughput, sustained workload | at least 6 beats per cycle | 7.55 | bench `workload` |
 | Read command latency, cluster to target port | at most 8 cycles | 6 | bench `latency` |
 | Read data latency, target port to cluster | at most 6 cycles | 4 | bench `latency` |
-| Idle standard-cell power | at most 15% of full load | 3.15% (TT, both levels routed and extracted) | `make idle-power` on s10 and t9 |
-| Flops behind clock gates in the idle stretch | at least 95% | 99.74% (45,998 of 46,118 flops without a clock edge) | `make idle-power` on s10 and t9 |
+| Idle standard-cell power | at most 15% of full load | 3.00% (TT, both levels routed and extracted: 3.628 mW idle against 120.868 mW) | `make idle-power` on s10 and t12 |
+| Flops behind clock gates in the idle stretch | at least 95% | 99.69% (45,998 of 46,141 flops without a clock edge) | `make idle-power` on s10 and t12 |
 | Clock skew, slice, routed | at most 100 ps | 53.0 ps SS, 42.4 ps TT, 36.5 ps FF | `make clock-check-slice` on s10 |
 | Clock insertion, slice, routed | at most 595 ps | 301.8 ps SS, 224.3 ps TT, 180.9 ps FF | `make clock-check-slice` on s10 |
-| Clock skew and insertion, whole block | 100 ps, 595 ps | routed, flat: 145.4 and 632.7 ps at SS (both miss), 125.9 and 502.7 ps at TT, 123.1 and 434.3 ps at FF (skew misses) | `make clock-check-top` on t9 |
-| SLVT instances | at most 25% | slice 3.80% routed (s10), top 1.95% routed with no SLVT flop or clock cell (t9) | `make slvt-slice slvt-top` |
-| Banned cells in synthesized, placed, tree and routed netlists | 0 | 0 at both levels at every stage; routed slice 0 of 197,179 (s10), routed top 0 of 2,576,275 (t9, fill included) | `scripts/celllist.tcl report`, `make banned-routed` |
+| Clock skew and insertion, whole block | 100 ps, 595 ps | routed, flat: 163.7 and 658.9 ps at SS (both miss), 145.5 and 528.8 ps at TT, 136.0 and 453.0 ps at FF (skew misses at every corner) | `make clock-check-top` on t12 |
+| SLVT instances | at most 25% | slice 3.80% routed (s10), top 1.91% routed (t12) | `make slvt-slice slvt-top` |
+| Banned cells in synthesized, placed, tree and routed netlists | 0 | 0 at both levels at every stage; routed slice 0 of 197,179 (s10), routed top 0 of 2,580,318 (t12, fill included) | `scripts/celllist.tcl report`, `make banned-routed` |
 | Slice cells (sign-off ceiling 40,000, plan 20,000) | | 24,218 synthesized, 26,977 routed | s10 |
-| Spine cells (sign-off ceiling 34,000, plan 17,000) | | 33,412 synthesized (t3), 71,319 routed with 15,540 hold buffers from the tree stage (t9) | t3, t9 |
+| Spine cells (sign-off ceiling 34,000, plan 17,000) | | 33,412 synthesized (t3), 71,628 after global route and routed, with 15,181 hold buffers from the tree stage (t12) | t3, t12 |
 | Tracker depth | 20 to 32 | 20 | doc/spec.rst, Tracker and buffers |
 | Slice utilization and aspect | 50%, about 1:2 (plan: up to 1:2.3 if the spine does not route) | 51.1% routed, 156.06 x 68.04 um core (height over width 0.444) | `make floorplan-routed-slice` on s10 |
 | Top aspect and plain channels | about 5:2, at most 10 um | 673.06 x 269.46 um (2.50:1), 7.67 um, spine band 117.06 um | t9 |
-| Global-route overflow | 0 | slice 0; top 0 after its tree | s10, t9 |
-| Detailed-route markers | 0 | slice 0, and sign-off DRC passes; top 0 after detailed routing, and sign-off DRC passes | s10, t9 |
-| Static IR drop, slice and top | 1.0% and 2.0% | slice 0.87% VDD, 0.75% VSS (sign-off); top 5.25% VDD, 5.50% VSS (sign-off, misses; t10's denser grid is not yet measured on a layout of its own) | s10, t9 |
+| Global-route overflow | 0 | slice 0; top 0 after its tree | s10, t12 |
+| Detailed-route markers | 0 | slice 0, and sign-off DRC passes; top 0 after detailed routing (17 iterations), and sign-off routing and DRC pass | s10, t12 |
+| Static IR drop, slice and top | 1.0% and 2.0% | slice 0.87% VDD, 0.75% VSS (sign-off); top 1.67% VDD, 1.61% VSS (sign-off, passes, fed from the top's 62 M9 pin shapes of each supply) | s10, t12 |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | top 30 and 19 (current RTL), slice 27 and 19 | `signoff run --only mutants` |
-| Scan shift through every chain | every chain | slice 3 chains routed (s10), top 31 chains routed (46,118 flops, 0 failed chains, t9) | `make scan-shift-slice scan-shift-top` on s10 and t9 |
+| Scan shift through every chain | every chain | slice 3 chains routed (s10), top 31 chains routed (46,141 flops, 0 failed chains, t12) | `make scan-shift-slice scan-shift-top` on s10 and t12 |
 
 The plan's sizes were first estimates. The slice came to 4,567 flops and about 24,000 cells at 20 tracker entries, so it
 has three scan chains; its core is 156.06 x 68.04 um. The spine came to 9,558 flops and about 33,400 cells after synthesis.
@@ -162,6 +158,6 @@ comes first, because the top reads its views and GDS, and its levels check reads
 | Slice, placed (run s4) | `runs/xbar_slice_place.png` |
 | Slice, routed (run s10) | `runs/xbar_slice_route.png` |
 | Top, global-route congestion (run t3) | `runs/xbar_grt_congestion.png` |
-| Top, routed (run t9, final stage without the ECO) | `runs/xbar_route.png` |
+| Top, routed (run t12, final stage without the ECO) | `runs/xbar_route.png` |
 
 The table of runs is in `runs/README.rst`.
