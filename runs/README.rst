@@ -482,6 +482,16 @@ column give the tool's lines, the cause and the fix.
      - 0 after 17 iterations
      - 71,628, 10,295.4
      - xbar_top_t12.rst
+   * - t12
+     - t12 rebuilt from an empty build folder on 017c9d7; ECO stopped on DRT-1231, final stage without it
+     - Sign-off (five --only runs), routed slice views
+     - -36.0
+     - -141.4
+     - -48.7 at FF
+     - 0
+     - 0; sign-off routing and DRC pass
+     - 71,628, 10,295.4
+     - xbar_top_t12.rst
 
 Runs s1 to s3 used the RTL of their commit, s4, t3 and t4 the RTL of commit
 a4d14ad, and s5 to s10 the RTL of a14fcc7, which is

@@ -44,7 +44,7 @@ Open:
   stacks thinned to every other M7 strap, built on s10's global-route views, with the routed slice's views for the final
   stage. Global route ended with no overflow (M3 at 27.8%), and the detailed route clean in 17 iterations (1 h 47 min
   on 8 threads, 40.4 GB peak). Rebuilt from an empty build folder on commit `017c9d7` with the same thread counts, it
-  gave the same figures at placement, tree, global route and the detailed route's first pass. Without the ECO its final
+  gave the same figures at every stage, the detailed route's marker count in each iteration among them. Without the ECO its final
   stage reads setup -29.7 ps at SS and hold -48.7 ps at FF (the flow's extracted report), 12 pins over the 320 ps slew
   limit, and flat clock skew 155.8 ps and insertion 648.2 ps at SS: the tree stage had the spine's registers within
   62.2 ps on placement parasitics, and the routed tree spreads them over 144 ps.
@@ -60,7 +60,9 @@ Open:
   pending rows, now removed. Open: slack (setup -36.0 ps at SS in `func` on 11 endpoints, cluster inputs into port clock
   gates' enables and the return crossbar; hold -48.7 ps at FF on 82 endpoints), electrical (12 pins over the 320 ps
   slew limit, at most 381 ps), clocks (port skew 74.8 ps against 62.5 ps at SS; clock slew 127.5 ps against 60 ps at
-  TT on 7 pins) and record (no top row until a run without misses).
+  TT on 7 pins) and record (no top row until a run without misses). These runs are not one `make signoff`: the top was built by
+  stages on the slice's global-route views, where `make signoff` builds it on the routed slice's views, and the ECO stage
+  that `make signoff` runs did not complete.
 - Own checks on the routed t12 (`make signoff-checks`): banned cells (0 of 2,580,318), SLVT share (1.91%), idle power
   (3.00%, 99.69% of flops gated) and flat timing in `shift` pass; flat timing in `func` (setup -44.7 ps at SS, hold
   -49.0 ps at FF) and the clock check (skew 163.7 ps and insertion 658.9 ps at SS; skew over at every corner) fail.
