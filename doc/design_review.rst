@@ -66,9 +66,9 @@ check, and on both levels' synthesized netlists in the gate-level check.
      - Medium
      - Six ``core_clk`` chains and one ``reg_clk`` chain in the spine. About
        20,000 spine cells expected, corrected after the first synthesis
-     - Scan shift of the top at placement (31 chains, 46,094 flops) and of
-       the routed slice of run s10 (three chains), scan-target check on the
-       routed slice of run s10, first synthesis
+     - Scan shift of the routed top of run t12 (31 chains, 46,141 flops)
+       and of the routed slice of run s10 (three chains), scan-target check
+       on the routed slice of run s10, first synthesis
    * - R7
      - Counted from an ideal clock at the port, a target output launched at
        595 ps of insertion needs 772 ps against 585 ps. The slice's own
