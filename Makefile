@@ -302,7 +302,7 @@ signoff:
 	rm -rf $(SIGNOFF_RUN)
 	mkdir -p $(SIGNOFF_RUN)
 	touch $(SIGNOFF_RUN)/start
-	$(call signoff_item,build-slice,$(MAKE) final-slice)
+	$(call signoff_item,build-slice,$(MAKE) final-slice abstract-grt-slice)
 	$(call signoff_item,build-top,$(MAKE) $(SIGNOFF_TOP_TARGETS))
 	$(call signoff_item,signoff-xbar_slice,signoff run signoff/xbar_slice.toml -j $(SIGNOFF_JOBS))
 	$(call signoff_item,signoff-xbar,signoff run signoff/xbar.toml -j $(SIGNOFF_JOBS))

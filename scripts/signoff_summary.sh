@@ -24,7 +24,9 @@ for item in "$@"; do
         fresh=$(find $logs -newer "$run_dir/start" 2>/dev/null)
         detail=$( [ -n "$fresh" ] && grep -h '^FIGURE\|^RESET X' $fresh | sed 's/^FIGURE //' | paste -sd ',' | sed 's/,/, /g')
         if [ "$verdict" = FAIL ]; then
-            reason=$(grep -h 'missing input\|did not fail' "$run_dir/$name.log" 2>/dev/null | head -n 1)
+            # Only the lines the recipes print start with these words; make's
+            # echo of a recipe, which holds the same words, does not.
+            reason=$(grep -h -E '^(case [^ ]+ did not fail|[A-Za-z0-9_.-]+: missing input)' "$run_dir/$name.log" 2>/dev/null | head -n 1)
             detail=${reason:-$detail}
         fi
     fi

@@ -15,14 +15,12 @@ foreach corner_name $corners {
 
 # HOLD ECO
 # Hold was last repaired with the tree, on placement parasitics, and the
-# global-route stage repairs setup only. Hold buffers go in on the extracted
-# parasitics, and only the nets whose pins they change are routed again.
+# global-route stage repairs setup only. Hold buffers, slew repairs and
+# setup repairs go in on the extracted parasitics of the routed layout.
 set block [ord::get_db_block]
 set fast_corner [lindex $corners end]
-set before [dict create]
 set masters [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getLocation]
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 set slow_corner [lindex $corners 0]
@@ -32,129 +30,153 @@ set hold_before [sta::worst_slack -corner $fast_corner -min]
 utl::report [format "ECO: setup WNS before %.1f ps at %s, hold WNS before %.1f ps at %s" \
     $setup_before $slow_corner $hold_before $fast_corner]
 
-# Signal nets that the detailed route left in a marker are routed again
-# from their guides, since the router's last iterations only repair
-# within the wires they have.
-set marked [dict create]
-set channel [open $reports/5_2_route_drc.rpt r]
-foreach line [split [read $channel] "\n"] {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-        foreach {whole name} [regexp -all -inline {net:(\S+)} $sources] {
-            set net [$block findNet $name]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set marked $name $net
-            }
-        }
+# The routed layout is routed once more from scratch after the repair, so
+# the hold margin here covers the difference between two routes of nearly
+# the same placement as well as extraction.
+set eco_hold_margin 15   ;# ps
+
+if {$setup_before >= 0 && $hold_before >= $eco_hold_margin} {
+    utl::report "ECO: nothing to repair, the filled layout is kept"
+    write_db $build/5_4_eco.odb
+    exit
+}
+
+remove_fillers
+# Slew and capacitance first, then setup and hold on the extracted
+# parasitics. Detours of the detailed route cost some long paths of the
+# return crossbar up to 76 ps against global route.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
+sequential_and_clock_cells_to_lvt
+report_stage 5_4_eco_repair
+
+# CLOCK SLEW AT THE REGISTERS
+# On run t12 seven register clock pins read 99 to 130 ps of slew against
+# the 60 ps limit, each at the end of a long wire from its clock buffer:
+# the reg_clk request synchronizer and its three neighbours at the west
+# edge, 90 um from the BUFx16f that drives only them, and cl4_rd_valid,
+# 30 um from the leaf of port 4's stage gate that drives 13 other
+# registers. A buffer whose loads sit together is moved to them, so that
+# the long wire is driven by the stronger buffer before it; otherwise a
+# new clock buffer at the far registers drives them. The repair above
+# does not touch clock nets, and this comes after it, so its timing is
+# judged on the routed layout only.
+set slew_limit 50.0   ;# ps, at the worst corner, under the 60 ps limit
+set cluster_size [expr {30 * [$block getDbUnitsPerMicron]}]
+set clock_slew_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set slow_nets [dict create]
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"]] {
+    if {![string match */CLK [get_full_name $pin]]} {
+        continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $slew_limit} {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict lappend slow_nets [[$iterm getNet] getName] $iterm
+        utl::report [format "ECO: clock slew %.1f ps at %s" $slew [get_full_name $pin]]
     }
 }
-close $channel
-utl::report "ECO: [dict size $marked] signal nets in the detailed route's markers"
-
-if {$setup_before < 0 || $hold_before < $hold_margin || [dict size $marked] > 0} {
-    remove_fillers
-    global_route -start_incremental
-    # Slew and capacitance first, then setup and hold on the extracted
-    # parasitics. Detours of the detailed route cost some long paths of
-    # the return crossbar up to 76 ps against global route.
-    repair_design
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
-    sequential_and_clock_cells_to_lvt
-
-    # Cells that kept their master are locked while the new and resized
-    # ones are legalized, so that the routed layout around them stays. New
-    # cells keep a site free on either side: on run t8 the route after the
-    # ECO stopped on pins of untouched flops without an access point
-    # (DRT-1231). A new cell legalized against such a pin may take its
-    # access; that cause was not confirmed on run t8's database.
-    set new_cells {}
-    foreach inst [$block getInsts] {
-        if {![dict exists $masters [$inst getName]]} {
-            lappend new_cells [$inst getName]
-        }
+proc centroid {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
     }
-    if {[llength $new_cells]} {
-        set_placement_padding -instances $new_cells -left 1 -right 1
-    }
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    utl::report "ECO: [llength $locked] unchanged cells locked during legalization"
-
-    # Every net on a new or moved cell loses its wires, so that the router
-    # builds it again from the new guides.
-    set touched [dict create]
-    set added 0
-    set moved 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name]} {
-            incr added
-        } elseif {[dict get $before $name] ne [$inst getLocation]} {
-            incr moved
-        } else {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-    set touched [dict merge $touched $marked]
-    foreach net [dict values $touched] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    utl::report "ECO: $added cells added, $moved moved, [dict size $touched] nets to route again"
-    global_route -end_incremental -allow_congestion
-
-    # The router can stop on a pin without an access point (DRT-1231) on a
-    # net that the ECO did not touch. Such nets lose their wires as well,
-    # and the route runs again, at most three times.
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $reports/5_4_eco_drc.rpt -verbose 1} message]
-        set text [utl::teeStringEnd]
-        if {!$failed} {
-            break
-        }
-        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-        if {$attempt >= 3 || [llength $pins] == 0} {
-            error "ECO: detailed route failed on attempt $attempt: $message"
-        }
-        set again 0
-        foreach {whole pin_name} $pins {
-            set iterm [$block findITerm $pin_name]
-            if {$iterm eq "NULL"} {
-                error "ECO: pin $pin_name of DRT-1231 not found"
-            }
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr again
-            }
-        }
-        utl::report "ECO: detailed route stopped on [expr {[llength $pins] / 2}] pins without access (attempt $attempt), $again nets to route again"
-    }
-
-    set fill_cells {}
-    foreach vt $vt_list {
-        lappend fill_cells FILLER_ASAP7_75t_[vt_tag $vt] FILLERxp5_ASAP7_75t_[vt_tag $vt]
-    }
-    filler_placement $fill_cells
-    check_placement -verbose
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] \
+        [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
 }
-write_db $build/5_4_eco.odb
+set moved_clock_cells {}
+set clock_slew_count 0
+dict for {net_name slow_iterms} $slow_nets {
+    set net [$block findNet $net_name]
+    set driver [[$net getFirstOutput] getInst]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    lassign [centroid $loads] x y width height
+    if {[string match BUF* [[$driver getMaster] getName]] && $width < $cluster_size && $height < $cluster_size} {
+        set master [$driver getMaster]
+        $driver setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+        lappend moved_clock_cells [$driver getName]
+        utl::report "ECO: clock buffer [$driver getName] moved to its [llength $loads] registers"
+        continue
+    }
+    lassign [centroid $slow_iterms] x y
+    set group {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found load_x load_y
+        if {abs($load_x - $x) < $cluster_size / 2 && abs($load_y - $y) < $cluster_size / 2} {
+            lappend group $iterm
+        }
+    }
+    set name clock_slew_$clock_slew_count
+    set inst [odb::dbInst_create $block $clock_slew_master $name]
+    set output [odb::dbNet_create $block clknet_$name]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    lassign [centroid $group] x y
+    $inst setLocation [expr {int($x - [$clock_slew_master getWidth] / 2)}] [expr {int($y - [$clock_slew_master getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+    utl::report "ECO: clock buffer $name drives [llength $group] of the [llength $loads] loads of $net_name"
+    incr clock_slew_count
+}
+
+# Cells that kept their master are locked while the new and resized ones
+# are legalized, so that the placement that was routed stays. New cells
+# keep a site free on either side.
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $masters [$inst getName]]} {
+        lappend new_cells [$inst getName]
+    }
+}
+if {[llength $new_cells]} {
+    set_placement_padding -instances $new_cells -left 1 -right 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED" && $name ni $moved_clock_cells} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+utl::report "ECO: [llength $new_cells] cells added, [llength $locked] unchanged cells locked during legalization"
+
+# ROUTE AGAIN
+# An incremental detailed route of the nets around the new cells stopped
+# on pins without an access point (DRT-1231) in each attempt on run t12,
+# on flops the ECO had not touched. The repaired layout is therefore
+# routed again from scratch, with the global route of the 5_1_grt stage
+# and its trunk guides, and detailed-routed and filled in the next session
+# (eco_route.tcl), as the route stage does.
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+    }
+}
+utl::report "ECO: wires of $unrouted signal and clock nets taken out"
+set min_clock_layer M4
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+global_route -congestion_iterations 10 -allow_congestion -verbose \
+    -congestion_report_file $reports/5_4_eco_congestion.rpt
+source $::env(DESIGN_DIR)/trunk_route.tcl
+route_trunk_nets
+write_db $build/5_4_eco_grt.odb
+exit

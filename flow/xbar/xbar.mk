@@ -8,8 +8,11 @@ TOP_THREADS ?= 5
 # placement, and a new final view reruns only the final stage. A placed
 # slice's view has an ideal clock, which leaves the paths into the slice
 # about 200 ps tighter than a view with the slice's tree, so the placer
-# pulls the command bus register out of the spine's centre.
-SLICE_ABSTRACT ?= $(SLICE)/abstract
+# pulls the command bus register out of the spine's centre. The top is
+# built on the globally routed slice's views, which carry the slice's tree
+# from wire estimates and are ready before the slice's detailed route, as
+# run t12 was built; its final timing reads the routed views.
+SLICE_ABSTRACT ?= $(SLICE)/abstract_grt
 SLICE_FINAL ?= $(SLICE)/abstract
 SLICE_GDS ?= $(SLICE)/6_final.gds
 
@@ -20,6 +23,10 @@ define top_timed
 	/usr/bin/time -f "$(1): %e s wall, %U s user, $(2) threads" -a -o $(TOP)/logs/times.log \
 		timeout $(STAGE_TIMEOUT) $(3) > $(TOP)/logs/$(1).log 2>&1
 endef
+
+# The same, as one shell command for use inside a shell condition.
+top_timed_sh = /usr/bin/time -f "$(1): %e s wall, %U s user, $(2) threads" -a -o $(TOP)/logs/times.log \
+		timeout $(STAGE_TIMEOUT) $(3) > $(TOP)/logs/$(1).log 2>&1
 
 # SLICE BLACK BOX
 # Synthesis of the top takes the slice's ports from its RTL, so it does not
@@ -167,12 +174,16 @@ eco-top: $(TOP)/5_4_eco.odb
 
 $(TOP)/eco.sha: FORCE $(TOP)/5_3_fill.odb
 	$(call content_stamp,$@,$(TOP)/5_3_fill.odb $(TOP_KIT)/macros/xbar_slice.lib $(TOP_KIT)/macros/xbar_slice_ff.lib \
-		$(TOP_SDC) $(TOP_SETUP) flow/xbar/views.tcl flow/xbar/eco_extract.tcl flow/xbar/eco.tcl \
+		$(TOP_SDC) $(TOP_SETUP) flow/xbar/views.tcl flow/xbar/eco_extract.tcl flow/xbar/eco.tcl flow/xbar/eco_route.tcl flow/xbar/trunk_route.tcl \
 		flow/lib/load.tcl flow/lib/report.tcl flow/lib/repair.tcl)
 
 $(TOP)/5_4_eco.odb: $(TOP)/eco.sha
+	rm -f $(TOP)/5_4_eco_grt.odb $(TOP)/5_4_eco_route.odb $(TOP)/5_4_eco.odb
 	$(call top_timed,5_4_eco_extract,$(TOP_THREADS),$(TOP_REPAIR_OPENROAD) flow/xbar/eco_extract.tcl)
 	$(call top_timed,5_4_eco,$(TOP_THREADS),$(TOP_REPAIR_OPENROAD) flow/xbar/eco.tcl)
+	if [ -f $(TOP)/5_4_eco_grt.odb ]; then \
+		$(call top_timed_sh,5_4_eco_route,$(TOP_THREADS),$(TOP_PLAIN_OPENROAD) flow/xbar/eco_route.tcl); fi
+	test -f $@
 
 # FINAL STAGE
 # The final timing reads the routed slice's views from their own kit.
@@ -233,3 +244,53 @@ runs/xbar_layout.png: $(TOP)/3_grt.odb
 
 runs/xbar_grt_congestion.png: $(TOP)/3_grt.odb
 	cp $(TOP)/reports/3_grt_congestion.png $@
+
+# HAND-OFF VIEWS
+# Each level's GDS, final netlist, SPEF and SDC, with its LEF and one
+# Liberty per corner, collected under build/handoff. The top's LEF and
+# Liberty are written as the slice's are (flow/lib/abstract.tcl): one
+# corner a session, each with the routed slice's view of that corner, from
+# the SDC without set_driving_cell and the top's extracted parasitics.
+HANDOFF := build/handoff
+TOP_ABSTRACT := $(TOP)/abstract
+HANDOFF_CORNERS := ss tt ff
+
+.PHONY: handoff abstract-top
+abstract-top: $(foreach corner,$(HANDOFF_CORNERS),$(TOP_ABSTRACT)/xbar_$(corner).lib)
+
+$(TOP)/abstract.sdc: $(TOP_SDC)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+$(TOP)/kit_corner_%/macros/xbar_slice.lib: $(SLICE_FINAL)/xbar_slice_%.lib $(FINAL_KIT)/macros/xbar_slice.lef
+	@mkdir -p $(dir $@)
+	ln -sfn $(abspath $(KIT)/lef) $(TOP)/kit_corner_$*/lef
+	ln -sfn $(abspath $(KIT)/lib) $(TOP)/kit_corner_$*/lib
+	cp $< $@
+	cp $(SLICE_FINAL)/xbar_slice.lef $(dir $@)xbar_slice.lef
+
+$(TOP_ABSTRACT)/xbar_%.lib: $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP)/abstract.sdc \
+		$(TOP)/kit_corner_%/macros/xbar_slice.lib flow/lib/abstract.tcl
+	$(call top_timed,abstract_$*,2,env FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow DESIGN_DIR=flow/xbar \
+		KIT_DIR=$(TOP)/kit_corner_$* BUILD_DIR=$(TOP) CORNER=$(shell echo $* | tr a-z A-Z) SIGNOFF_MODE=func \
+		ABSTRACT_STAGE=6_final ABSTRACT_DIR=$(TOP_ABSTRACT) ABSTRACT_SDC=$(TOP)/abstract.sdc \
+		$(OPENROAD) -no_init -no_splash -threads 2 -exit flow/lib/abstract.tcl)
+
+$(TOP_ABSTRACT)/xbar.lef: $(TOP_ABSTRACT)/xbar_ss.lib
+
+# The slice's hand-off SDC is its own, and the top's is its own; each
+# level's views read the SDC without set_driving_cell.
+define handoff_level
+	mkdir -p $(HANDOFF)/$(2)
+	cp $(1)/6_final.gds $(HANDOFF)/$(2)/$(2).gds
+	cp $(1)/6_final.v $(HANDOFF)/$(2)/$(2).v
+	cp $(1)/6_final.spef $(HANDOFF)/$(2)/$(2).spef
+	cp $(3) $(HANDOFF)/$(2)/$(2).sdc
+	cp $(4)/$(2).lef $(HANDOFF)/$(2)/$(2).lef
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(4)/$(2)_$(corner).lib $(HANDOFF)/$(2)/$(2)_$(corner).lib;)
+endef
+
+handoff: $(SLICE)/6_final.gds $(SLICE_VIEWS) $(TOP)/6_final.gds $(TOP_ABSTRACT)/xbar.lef abstract-top
+	rm -rf $(HANDOFF)
+	$(call handoff_level,$(SLICE),xbar_slice,$(SLICE_SDC),$(SLICE)/abstract)
+	$(call handoff_level,$(TOP),xbar,$(TOP_SDC),$(TOP_ABSTRACT))
+	ls -l $(HANDOFF)/xbar_slice $(HANDOFF)/xbar

@@ -1,0 +1,20 @@
+source $::env(FLOW_DIR)/lib/load.tcl
+
+# ECO ROUTE
+# The layout repaired by eco.tcl, with its new global route and trunk
+# guides, is routed and filled as the route and fill stages do.
+read_db $build/5_4_eco_grt.odb
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+detailed_route \
+    -output_drc $reports/5_4_eco_route_drc.rpt \
+    -drc_report_iter_step 10 \
+    -verbose 1
+write_db $build/5_4_eco_route.odb
+
+set fill_cells {}
+foreach vt $vt_list {
+    lappend fill_cells FILLER_ASAP7_75t_[vt_tag $vt] FILLERxp5_ASAP7_75t_[vt_tag $vt]
+}
+filler_placement $fill_cells
+check_placement -verbose
+write_db $build/5_4_eco.odb
