@@ -171,6 +171,9 @@ $(TOP)/5_3_fill.odb: $(TOP)/fill.sha
 # those parasitics in the next, since extraction drops the router's
 # patches from the database in memory.
 eco-top: $(TOP)/5_4_eco.odb
+# Threads of the ECO route's second session, whose large repair windows
+# take several GB each
+ECO_CLEAN_THREADS ?= 4
 
 $(TOP)/eco.sha: FORCE $(TOP)/5_3_fill.odb
 	$(call content_stamp,$@,$(TOP)/5_3_fill.odb $(TOP_KIT)/macros/xbar_slice.lib $(TOP_KIT)/macros/xbar_slice_ff.lib \
@@ -178,11 +181,13 @@ $(TOP)/eco.sha: FORCE $(TOP)/5_3_fill.odb
 		flow/lib/load.tcl flow/lib/report.tcl flow/lib/repair.tcl)
 
 $(TOP)/5_4_eco.odb: $(TOP)/eco.sha
-	rm -f $(TOP)/5_4_eco_grt.odb $(TOP)/5_4_eco_route.odb $(TOP)/5_4_eco.odb
+	rm -f $(TOP)/5_4_eco_grt.odb $(TOP)/5_4_eco_route_pass1.odb $(TOP)/5_4_eco_route.odb $(TOP)/5_4_eco.odb
 	$(call top_timed,5_4_eco_extract,$(TOP_THREADS),$(TOP_REPAIR_OPENROAD) flow/xbar/eco_extract.tcl)
 	$(call top_timed,5_4_eco,$(TOP_THREADS),$(TOP_REPAIR_OPENROAD) flow/xbar/eco.tcl)
 	if [ -f $(TOP)/5_4_eco_grt.odb ]; then \
-		$(call top_timed_sh,5_4_eco_route,$(TOP_THREADS),$(TOP_PLAIN_OPENROAD) flow/xbar/eco_route.tcl); fi
+		$(call top_timed_sh,5_4_eco_route,$(TOP_THREADS),env ECO_ROUTE_PASS=1 $(TOP_PLAIN_OPENROAD) flow/xbar/eco_route.tcl) && \
+		$(call top_timed_sh,5_4_eco_route_pass2,$(ECO_CLEAN_THREADS),env ECO_ROUTE_PASS=2 $(TOP_ENV) $(OPENROAD) \
+			-no_init -no_splash -threads $(ECO_CLEAN_THREADS) -exit flow/xbar/eco_route.tcl); fi
 	test -f $@
 
 # FINAL STAGE
