@@ -6,8 +6,10 @@ source $::env(FLOW_DIR)/lib/load.tcl
 # sessions. On run t13 the router's first stubborn-tiles iteration (the
 # 14th) on 8 threads outgrew the machine's 47 GB and 16 GB of swap with 68
 # markers left, and was killed. The first session therefore ends after
-# the 13th iteration (ECO_ROUTE_PASS=1), and the second takes up the
-# routed layout on fewer threads and repairs what is left (pass 2).
+# the 13th iteration (ECO_ROUTE_PASS=1; the router's end iteration is the
+# last one it runs, and 14 ran the 14th and was killed again), and the
+# second takes up the routed layout on fewer threads and repairs what is
+# left (pass 2).
 set pass $::env(ECO_ROUTE_PASS)
 if {$pass == 1} {
     read_db $build/5_4_eco_grt.odb
@@ -15,7 +17,7 @@ if {$pass == 1} {
     detailed_route \
         -output_drc $reports/5_4_eco_route_drc.rpt \
         -drc_report_iter_step 10 \
-        -droute_end_iter 14 \
+        -droute_end_iter 13 \
         -verbose 1
     write_db $build/5_4_eco_route_pass1.odb
     exit
