@@ -282,6 +282,9 @@ $(TOP_ABSTRACT)/xbar_%.lib: $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP)/abstra
 
 $(TOP_ABSTRACT)/xbar.lef: $(TOP_ABSTRACT)/xbar_ss.lib
 
+# The per-corner kits are kept, so that the views are not written again
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/kit_corner_$(corner)/macros/xbar_slice.lib)
+
 # The slice's hand-off SDC is its own, and the top's is its own; each
 # level's views read the SDC without set_driving_cell.
 define handoff_level
