@@ -492,6 +492,26 @@ column give the tool's lines, the cause and the fix.
      - 0; sign-off routing and DRC pass
      - 71,628, 10,295.4
      - xbar_top_t12.rst
+   * - t13
+     - t12's routed layout through the ECO (14c4046 to 8a9b6f5): repair on the extracted parasitics, then routed again from scratch
+     - ECO repair (extracted parasitics of t12, before the new route)
+     - -33.7
+     - -55.5
+     - +15.0 at FF
+     - 0 (new global route)
+     - not run
+     - 73,038
+     - xbar_top_t13.rst
+   * - t13
+     - same
+     - ECO detailed route, 13 iterations; the 14th killed for memory twice
+     - not run
+     - not run
+     - not run
+     - 0
+     - 68 after the 13th iteration
+     - 73,038
+     - xbar_top_t13.rst
 
 Runs s1 to s3 used the RTL of their commit, s4, t3 and t4 the RTL of commit
 a4d14ad, and s5 to s10 the RTL of a14fcc7, which is
@@ -502,7 +522,8 @@ global route and 10 after, s10 on 6 up to placement and 8 after, t6 on 5,
 t7 and t8 on 6 up to global route and 7 for detailed routing, t9 on 6
 up to global route and 8 after, t10 and t11 on 8 to placement, 6 for the tree
 and global route and 8 for detailed routing, and t12 on 6 up to global
-route and 8 for detailed routing.
+route and 8 for detailed routing; t13's ECO ran on 8 threads, its route's
+first session on 8 and its second on 4.
 
 Run t4 is a trial: its slice view is not one that the flow writes, so its
 figures stand only as the first measure of the top's tree.

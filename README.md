@@ -48,10 +48,17 @@ Open:
   stage reads setup -29.7 ps at SS and hold -48.7 ps at FF (the flow's extracted report), 12 pins over the 320 ps slew
   limit, and flat clock skew 155.8 ps and insertion 648.2 ps at SS: the tree stage had the spine's registers within
   62.2 ps on placement parasitics, and the routed tree spreads them over 144 ps.
-- ECO at the top (run t12 rebuilt): extraction and repair ran (973 hold buffers for 609 endpoints, 3 slew buffers), but
-  the incremental detailed route stopped on a pin without an access point (DRT-1231) in each of its attempts, each time
-  on an untouched flop's scan enable, and was stopped after 67 minutes; the final stage and sign-off took the routed
-  layout without the ECO. The pins without access must be found before the route (`signoff/pending`, `top_eco`).
+- ECO at the top (run t13, `runs/xbar_top_t13.rst`): on t12's routed layout the ECO repaired on the extracted
+  parasitics (1,381 hold buffers for 731 endpoints at a 15 ps margin, 29 slew buffers, a moved or added clock buffer at
+  the seven register clock pins over 50 ps of slew) and, since t12's incremental route stopped on DRT-1231 in every
+  attempt, took out every signal and clock wire and routed the repaired layout again. Global route ended with no
+  overflow and the detailed route followed t12's to 68 markers after its 13th iteration, but its first stubborn-tiles
+  iteration on 8 threads outgrew the machine's 47 GB and 16 GB of swap and was killed, twice. The ECO route now ends its
+  first session with the 13th iteration and repairs the rest on 4 threads in a second (`signoff/pending`, `top_eco`);
+  that has not yet run to its end, so t13 has no final stage, and the top's figures below stay t12's. Of the
+  ECO's 1,412 new cells, 953 are hold buffers on as many input ports, all in the 20 um column at the east edge, where the
+  route's new marker cluster sits: the next ECO has to spread them toward their registers, or make the port registers'
+  clocks earlier.
 - Sign-off of the top on run t12 (without the ECO; `runs/signoff_xbar.txt`): every check ran to its end for the first
   time, as five `--only` runs with their own output folders. Passed: lock, design, bench, coverage, mutants, size,
   structure, equivalence, the RTL proof, crossings (8 of 8, with the registered access fields), gate-level simulation,
@@ -61,8 +68,8 @@ Open:
   gates' enables and the return crossbar; hold -48.7 ps at FF on 82 endpoints), electrical (12 pins over the 320 ps
   slew limit, at most 381 ps), clocks (port skew 74.8 ps against 62.5 ps at SS; clock slew 127.5 ps against 60 ps at
   TT on 7 pins) and record (no top row until a run without misses). These runs are not one `make signoff`: the top was built by
-  stages on the slice's global-route views, where `make signoff` builds it on the routed slice's views, and the ECO stage
-  that `make signoff` runs did not complete.
+  stages, and the ECO stage that `make signoff` runs has not completed. `make signoff` now builds the top on the slice's
+  global-route views, as t12 was built.
 - Own checks on the routed t12 (`make signoff-checks`): banned cells (0 of 2,580,318), SLVT share (1.91%), idle power
   (3.00%, 99.69% of flops gated) and flat timing in `shift` pass; flat timing in `func` (setup -44.7 ps at SS, hold
   -49.0 ps at FF) and the clock check (skew 163.7 ps and insertion 658.9 ps at SS; skew over at every corner) fail.
@@ -133,6 +140,8 @@ Other targets:
 | `make final-slice` | the slice's GDS, its LEF and one Liberty per corner (one corner a session), and its layout picture |
 | `make abstract-grt-slice` | the slice's views from its global-routed database, for the top's tree before the slice is routed |
 | `make place-top`, `make cts-top`, `make grt-top` | the top through placement, its tree, or global route |
+| `make route-top`, `make eco-top`, `make final-top gds-top` | the top's detailed route and fill, its ECO on the extracted layout (repair, then a new route in two sessions), and its final stage and GDS; `TOP_FINAL_INPUT=5_3_fill` takes the final stage from the layout without the ECO |
+| `make handoff` | each level's GDS, final netlist, SPEF, SDC, LEF and one Liberty per corner under `build/handoff` |
 | `make signoff` | both levels from a clean checkout to GDS, both whole sign-off runs, every own check, one verdict a line |
 | `make signoff-checks` | the own checks alone on the routed databases as they stand |
 | `make model` | both rumur models (outside CI) |
