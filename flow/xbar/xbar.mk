@@ -190,6 +190,12 @@ $(TOP)/5_4_eco.odb: $(TOP)/eco.sha
 			-no_init -no_splash -threads $(ECO_CLEAN_THREADS) -exit flow/xbar/eco_route.tcl); fi
 	test -f $@
 
+# The ECO route's first session, filled as it stands: with
+# TOP_FINAL_INPUT = 5_4_eco_pass1_fill the final stage takes it while the
+# second session has not completed. Its markers stay in the layout.
+$(TOP)/5_4_eco_pass1_fill.odb: $(TOP)/5_4_eco_route_pass1.odb flow/xbar/eco_fill.tcl
+	$(call top_timed,5_4_eco_pass1_fill,1,$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit flow/xbar/eco_fill.tcl)
+
 # FINAL STAGE
 # The final timing reads the routed slice's views from their own kit.
 # TOP_FINAL_INPUT = 5_3_fill finishes the routed layout without the ECO,
