@@ -79,10 +79,11 @@ check, and on both levels' synthesized netlists in the gate-level check.
        leaves the top 125 ps
      - Slice sign-off timing on the routed slice of run s10, which passes in
        both modes at every corner (whole run SIGNOFF PASS). Top sign-off
-       timing and flat timing on the routed top of run t12 without the
-       ECO, which miss (sign-off setup -36.0 ps and flat -44.7 ps in func;
-       the 11 endpoints that miss are port clock gates' enables, return
-       crossbar registers and two slice input pins; no output port is
+       timing and flat timing on the routed top of run t14 (the ECO's
+       layout after the first session of its route), which miss (sign-off
+       setup -52.3 ps and flat -34.2 ps in func on 13 endpoints; the worst
+       paths in the report are into port clock gates' enables, slice 3's
+       scan input and a return crossbar register, and no output port is
        among them)
    * - S1
      - Several heads held on one line had no recorded order. A later command

@@ -512,6 +512,36 @@ column give the tool's lines, the cause and the fix.
      - 68 after the 13th iteration
      - 73,038
      - xbar_top_t13.rst
+   * - t14
+     - t12's routed layout through the ECO of 8c84255: clock mends first, 10 ps hold margin, the ECO's hold buffers moved off the band's edges, a second repair on placement estimates
+     - ECO repair, placement estimates after legalization
+     - -20.0
+     - not read
+     - +15.1 at FF
+     - 0 (new global route)
+     - not run
+     - 72,614
+     - xbar_top_t14.rst
+   * - t14
+     - same; route's first session (13 iterations) filled as it stands (cfc543c), second session stopped
+     - Final, extracted, routed slice views
+     - -32.3
+     - -100.9
+     - -32.9 at FF
+     - 0
+     - 16 after the 13th iteration
+     - 72,614, 10,367.9
+     - xbar_top_t14.rst
+   * - t14
+     - same
+     - Sign-off (five --only runs), routed slice views
+     - -52.3
+     - -208.7
+     - -32.9 at FF
+     - 0
+     - 16; sign-off routing and LVS fail on them
+     - 72,614, 10,367.9
+     - xbar_top_t14.rst
 
 Runs s1 to s3 used the RTL of their commit, s4, t3 and t4 the RTL of commit
 a4d14ad, and s5 to s10 the RTL of a14fcc7, which is
@@ -522,8 +552,9 @@ global route and 10 after, s10 on 6 up to placement and 8 after, t6 on 5,
 t7 and t8 on 6 up to global route and 7 for detailed routing, t9 on 6
 up to global route and 8 after, t10 and t11 on 8 to placement, 6 for the tree
 and global route and 8 for detailed routing, and t12 on 6 up to global
-route and 8 for detailed routing; t13's ECO ran on 8 threads, its route's
-first session on 8 and its second on 4.
+route and 8 for detailed routing; t13's and t14's ECO sessions and the
+first session of their routes ran on 8 threads, and t14's second route
+session on 4 until it was stopped.
 
 Run t4 is a trial: its slice view is not one that the flow writes, so its
 figures stand only as the first measure of the top's tree.
