@@ -127,12 +127,22 @@ report_middle_crossing $reports/${stage}_middle.rpt
 estimate_parasitics -global_routing
 
 # REPAIR
-# After the tree, setup is repaired on the routed parasitics, and the nets
-# that moved are routed again. Hold was repaired with the tree and is not
-# repaired here, because the router's trunk is not the one the detailed
-# router builds (trunk_route.tcl): on run t6 its detour made the slices'
-# clock 125 ps late, and hold repair against it found 1,598 endpoints and
-# did not finish in 45 minutes. Hold is judged again on the routed layout.
+# After the tree, the leaves' register arrivals on the router's parasitics
+# are written out (grt_balance.tcl, whose balance is off by default), setup
+# is repaired, and the nets that moved are routed again. On run t6 the router's slice trunk took a detour that the detailed
+# router does not build (trunk_route.tcl), which made the slices' clock
+# 125 ps late, and hold repair against it found 1,598 endpoints and did not
+# finish in 45 minutes, so hold was left to the tree stage and judged again
+# on the routed layout. Routed that way, run t12 missed hold at FF by
+# 48.7 ps on 82 endpoints, and the ECO that repaired them after the route
+# (runs t13 and t14) left new markers. Hold is therefore repaired here too,
+# on at most a tenth more buffers, except on the paths that start or end at
+# a slice: the router's trunk still puts the slices' clock pins 60 to 80 ps
+# later than the routed trunk (run t15's trial: 333 to 346 ps at SS against
+# t12's routed 253 to 293 ps), which would pad every path into a slice and
+# hide the misses out of them. Those paths are timed again on the routed
+# layout.
+set grt_hold_margin 10   ;# ps
 # On run t8 the routed, extracted layout read setup 76 ps worse than this
 # stage on the return crossbar, where an OR3x1 drove 21 fF at 338 ps of
 # slew and an SDFHx1 drove five loads at 225 ps, both within their limits
@@ -141,8 +151,21 @@ estimate_parasitics -global_routing
 set setup_margin 40   ;# ps
 if {$after_tree} {
     report_stage ${stage}_before_repair
+    report_flat_clock ${stage}_before_balance
+    source $::env(DESIGN_DIR)/grt_balance.tcl
+    if {$grt_balance_rounds} {
+        report_flat_clock ${stage}_balanced
+        report_stage ${stage}_balanced
+    }
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
+    set slices [get_cells u_slice*]
+    set_false_path -hold -from $slices
+    set_false_path -hold -to $slices
+    report_stage ${stage}_spine_hold
+    repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent 10
+    unset_path_exceptions -hold -from $slices
+    unset_path_exceptions -hold -to $slices
     sequential_and_clock_cells_to_lvt
     global_route -start_incremental
     detailed_placement

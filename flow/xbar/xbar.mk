@@ -119,7 +119,7 @@ $(TOP)/3_place.odb: $(TOP)/place.sha
 # The placed design is routed once before the tree to judge the floorplan.
 # The route stages also save the layout and congestion pictures, which
 # need the router's data from their own session.
-TOP_ROUTE_SCRIPTS := flow/xbar/global_route.tcl flow/xbar/trunk_route.tcl flow/xbar/images.tcl flow/lib/load.tcl flow/lib/report.tcl \
+TOP_ROUTE_SCRIPTS := flow/xbar/global_route.tcl flow/xbar/grt_balance.tcl flow/xbar/trunk_route.tcl flow/xbar/images.tcl flow/lib/load.tcl flow/lib/report.tcl \
 	flow/lib/repair.tcl
 
 $(TOP)/grt_place.sha: FORCE $(TOP)/3_place.odb
@@ -198,9 +198,11 @@ $(TOP)/5_4_eco_pass1_fill.odb: $(TOP)/5_4_eco_route_pass1.odb flow/xbar/eco_fill
 
 # FINAL STAGE
 # The final timing reads the routed slice's views from their own kit.
-# TOP_FINAL_INPUT = 5_3_fill finishes the routed layout without the ECO,
-# as a fallback while the ECO does not complete.
-TOP_FINAL_INPUT ?= 5_4_eco
+# Hold is repaired before the detailed route (global_route.tcl), so the
+# final stage takes the routed, filled layout. TOP_FINAL_INPUT = 5_4_eco
+# takes the ECO's layout instead (make eco-top), and 5_4_eco_pass1_fill
+# the first session of its route.
+TOP_FINAL_INPUT ?= 5_3_fill
 FINAL_ENV := env FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow DESIGN_DIR=flow/xbar \
 	KIT_DIR=$(FINAL_KIT) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) CORNERS="SS FF" FINAL_INPUT=$(TOP_FINAL_INPUT)
 
