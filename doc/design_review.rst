@@ -79,12 +79,10 @@ check, and on both levels' synthesized netlists in the gate-level check.
        leaves the top 125 ps
      - Slice sign-off timing on the routed slice of run s10, which passes in
        both modes at every corner (whole run SIGNOFF PASS). Top sign-off
-       timing and flat timing on the routed top of run t14 (the ECO's
-       layout after the first session of its route), which miss (sign-off
-       setup -52.3 ps and flat -34.2 ps in func on 13 endpoints; the worst
-       paths in the report are into port clock gates' enables, slice 3's
-       scan input and a return crossbar register, and no output port is
-       among them)
+       timing and flat timing on the routed top of run t15 (hold repaired
+       before the detailed route), which miss (sign-off setup -42.9 ps on
+       21 endpoints and flat -50.2 ps in func; the worst is the cl7_wr_valid
+       input into port 7's stage clock gate enable)
    * - S1
      - Several heads held on one line had no recorded order. A later command
        could overtake an earlier held one, or two held heads could each wait

@@ -542,6 +542,36 @@ column give the tool's lines, the cause and the fix.
      - 16; sign-off routing and LVS fail on them
      - 72,614, 10,367.9
      - xbar_top_t14.rst
+   * - t15
+     - t12's RTL and tree, new machine, empty build folder; hold repaired at FF on the spine's paths at global route (b813fbb)
+     - Global route, after repair
+     - -105.3
+     - -354.0
+     - -14.8 at FF
+     - 0
+     - not run
+     - 72,072
+     - xbar_top_t15.rst
+   * - t15
+     - same; routed clean in 31 iterations, no ECO
+     - Final, extracted, routed slice views
+     - -32.2
+     - -134.0
+     - -34.6 at FF
+     - 0
+     - 0
+     - 72,072, 10,327.8
+     - xbar_top_t15.rst
+   * - t15
+     - same
+     - Sign-off (seven --only runs), routed slice views
+     - -42.9
+     - -239.7
+     - -34.6 at FF
+     - 0
+     - 0; sign-off routing, DRC and LVS pass
+     - 72,072, 10,327.8
+     - xbar_top_t15.rst
 
 Runs s1 to s3 used the RTL of their commit, s4, t3 and t4 the RTL of commit
 a4d14ad, and s5 to s10 the RTL of a14fcc7, which is
@@ -554,7 +584,8 @@ up to global route and 8 after, t10 and t11 on 8 to placement, 6 for the tree
 and global route and 8 for detailed routing, and t12 on 6 up to global
 route and 8 for detailed routing; t13's and t14's ECO sessions and the
 first session of their routes ran on 8 threads, and t14's second route
-session on 4 until it was stopped.
+session on 4 until it was stopped; t15 ran on 6 threads up to global
+route and 8 for detailed routing and the final stage.
 
 Run t4 is a trial: its slice view is not one that the flow writes, so its
 figures stand only as the first measure of the top's tree.

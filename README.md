@@ -9,7 +9,7 @@ for ordering, pulls write data into a 64-beat write buffer and holds returned re
 all. The spine holds the command arbiter with its credit counters, the write-pull arbiters, the write-bus broadcast, the
 return crossbar and the register block.
 
-![Routed top with its eight slices (run t14: the ECO's layout after the first session of its route, 16 markers left)](runs/xbar_route.png)
+![Routed top with its eight slices (run t15: hold repaired before the detailed route, routed clean)](runs/xbar_route.png)
 
 ![Routed slice (run s10)](runs/xbar_slice_route.png)
 
@@ -36,49 +36,35 @@ Closed:
   VSS), the grid, DRC, LVS, equivalence, the RTL proof and gate-level simulation, and failed only `record`, on its own
   pending row, which is removed. The next whole run, on commit `b8d576c`, ends **SIGNOFF PASS** for the slice (29 passed;
   not applicable: frozen, antenna, rebuilt, levels, faults), and so does the run on the slice rebuilt once more from an
-  empty build folder on commit `017c9d7` (`runs/signoff_xbar_slice.txt`). The own checks pass on that routed slice: floorplan and scan targets, SLVT share (3.80%),
+  empty build folder on commit `017c9d7`, and on a new machine on commit `4caaa44` (`runs/signoff_xbar_slice.txt`). The own checks pass on that routed slice: floorplan and scan targets, SLVT share (3.80%),
   clock skew and insertion at three corners (53.0 and 301.8 ps at SS), and scan shift through its three chains.
 
 Open:
-- Top run t12 (commit `5c15572`, spine RTL of `66d42c3`, `runs/xbar_top_t12.rst`): t10's flow with the spine's supply
-  stacks thinned to every other M7 strap, built on s10's global-route views, with the routed slice's views for the final
-  stage. Global route ended with no overflow (M3 at 27.8%), and the detailed route clean in 17 iterations (1 h 47 min
-  on 8 threads, 40.4 GB peak). Rebuilt from an empty build folder on commit `017c9d7` with the same thread counts, it
-  gave the same figures at every stage, the detailed route's marker count in each iteration among them. Without the ECO its final
-  stage reads setup -29.7 ps at SS and hold -48.7 ps at FF (the flow's extracted report), 12 pins over the 320 ps slew
-  limit, and flat clock skew 155.8 ps and insertion 648.2 ps at SS: the tree stage had the spine's registers within
-  62.2 ps on placement parasitics, and the routed tree spreads them over 144 ps.
-- ECO at the top (runs t13 and t14, `runs/xbar_top_t13.rst`, `runs/xbar_top_t14.rst`): on t12's routed layout the ECO
-  repairs on the extracted parasitics and routes the repaired layout again from scratch, since t12's incremental route
-  stopped on DRT-1231 in every attempt. t13's route ended its 13th iteration with 68 markers, a new cluster of them at
-  the east edge where its 953 new hold buffers stood, and was killed for memory in the 14th. t14 (commit `8c84255`)
-  mends the clocks first, repairs hold at a 10 ps margin (955 buffers), moves the 707 new hold buffers in the band's
-  edge columns away from the edge, and repairs once more on placement estimates (setup -20.0 ps, hold +15.1 ps). Its
-  global route had no overflow and its route's first session ended the 13th iteration with 16 markers, all M3 against a
-  supply net. The second session, which repairs them, stopped on DRT-1231, routed the whole layout again, and was
-  stopped at 30% of its first iteration for time; the first session's layout was filled as it stands (commit `cfc543c`,
-  `TOP_FINAL_INPUT=5_4_eco_pass1_fill`) and taken through the final stage, GDS, sign-off and the own checks. Its final
-  stage reads setup -32.3 ps at SS and hold -32.9 ps at FF (t12: -29.7 and -48.7 ps). The new clock buffer of
-  `cl4_rd_valid` made that register's clock 24 ps later, not earlier.
-- Sign-off of the top on run t14 (`runs/xbar_top_t14.rst`, section Sign-off), as five `--only` runs with their own
-  output folders: passed bench, goals, size, structure, equivalence, the RTL proof, gate-level simulation, crossings,
-  grid, macros, placement, power, parasitics, corners, static IR drop and DRC. Open: slack (setup -52.3 ps at SS in `func`
-  on 13 endpoints, cluster inputs into port clock gates' enables; hold -32.9 ps at FF on 94 endpoints and -4.7 ps at TT
-  on 3; hold at SS passes, where t12 read -18.1 ps), electrical (15 pins over the 320 ps slew limit, at most 383 ps),
-  routing (the 16 markers) and LVS (2 shorts to the supplies from them). The run of clocks, sdc, constrained,
-  exceptions, levels, faults and record had not ended when the machine that ran t14 was shut down; its result and
-  the run's logs were lost with the build folder, so those items stand on t12's sign-off, and the t14 figures above
-  are the ones read from the logs while they existed (`signoff/pending`). Sign-off of t12 without the ECO
-  (`runs/signoff_xbar.txt`) passed routing, DRC and LVS and read setup -36.0 ps and hold -48.7 ps on 82 endpoints.
-  These runs are not one `make signoff`: the top was built by stages, and no ECO route has completed its second
-  session.
-- Own checks on the routed t14 (`make signoff-checks TOP_FINAL_INPUT=5_4_eco_pass1_fill`): banned cells (0 of
-  2,579,102), SLVT share (1.91%) and idle power (3.00%, 99.69% of flops gated) pass, and flat timing in `shift`
-  passes; flat timing in `func` (setup -34.2 ps at SS, hold -33.1 ps at FF) and the clock check (skew 168.6 ps and
-  insertion 658.8 ps at SS; skew over at every corner) fail. Scan shift and the four-state reset check had not ended
-  on t14 when its machine was shut down; they stand on t12 (scan shift through all 31 chains passed). The clock misses
-  come from the tree, balanced on placement parasitics (62.2 ps spread) and spread over 144 ps once routed; no stage
-  balances it again on routed parasitics.
+- Top run t15 (commit `b813fbb`, `runs/xbar_top_t15.rst`), built on a new machine from an empty build folder: t12's
+  RTL, floorplan and tree, and a global route stage that now repairs hold at FF on the spine's own paths (10 ps margin,
+  444 cells) before the detailed route, so that no ECO follows the route. The detailed route ended clean after 31
+  iterations (1 h 59 min on 8 threads, 47.4 GB peak). The final stage reads setup -32.2 ps at SS, hold +21.6 ps at SS and
+  -34.6 ps at FF (t12 without a hold repair: -29.7, -39.2 and -48.7 ps), 13 pins over the 320 ps slew limit, and flat
+  clock skew 160.3 ps and insertion 650.2 ps at SS.
+- Sign-off of the top on run t15 (`runs/signoff_xbar_t15.txt`), as six `--only` runs with their own output folders:
+  passed bench, goals, coverage, mutants, lock, design, size, structure, equivalence, the RTL proof, gate-level simulation, crossings, grid,
+  macros, placement, power, parasitics, corners, static IR drop, DRC, LVS, routing, sdc, constrained, exceptions and
+  levels. Open: slack (setup -42.9 ps at SS in `func` on 21 endpoints, cluster inputs into port clock gates' enables;
+  hold -34.6 ps at FF on 52 endpoints and -4.3 ps at TT on 1; hold at SS passes), electrical (13 pins over the slew
+  limit, at most 381 ps), clocks (port skew of `cl4_rd_valid`, clock slew on `reg_clk`'s synchronizer) and record
+  (`signoff/pending`). Coverage and mutants pass too. These runs are not one
+  `make signoff`: the top was built by stages.
+- Own checks on the routed t15 (`make signoff-checks`): banned cells (0 of 2,579,713), SLVT share (1.89%), idle power
+  (3.00%, 99.69% of flops gated), scan shift through all 31 chains (46,141 flops) and the four-state reset check pass, and
+  flat timing in `shift` passes; flat timing in `func` (setup -50.2 ps at SS, hold -34.8 ps at FF) and the clock check
+  (skew 168.8 ps and insertion 660.9 ps at SS; skew over at every corner) fail.
+- The clock tree: balanced on placement parasitics (62.2 ps spread), it spreads over about 150 ps once routed. The late
+  leaves are whole gated subtrees behind the tree stage's padding buffers. Three ideas judged at global route on t15 (a
+  leaf balance on the router's parasitics, clock wires estimated 1.3 times longer, taking out the root buffer under a
+  clock gate) made it no better and are not in the flow.
+- Runs t13 and t14 (`runs/xbar_top_t13.rst`, `runs/xbar_top_t14.rst`) repaired hold by an ECO on t12's routed layout
+  and routed it again; their routes left 68 and 16 markers, which failed routing and LVS. The ECO stays a separate
+  target (`make eco-top`), outside the default flow.
 - RTL: the register port's access fields are registered on `reg_clk` with the request (commit 66d42c3), after run t9's
   crossing check read the pins as asynchronous data with no synchronizer out of their domain. Bench, coverage, mutants
   and the four-state reset check pass on it, and run t12 carries it. The RTL is frozen unless a sign-off finding calls
@@ -86,40 +72,38 @@ Open:
 
 ## Targets
 
-Slice figures come from run s10 (slice RTL of commit `a14fcc7`, flow of commit `0159b8c`, built again on `202f9c5` and on
-`017c9d7`) and its whole sign-off run. Top figures come from run t14 (t12's routed layout through the ECO of commit
-`8c84255`, the first session of the ECO's route filled as it stands, commit `cfc543c`) and its sign-off, and, where
-named, from run t12 (spine RTL of `66d42c3`, flow of `5c15572`, rebuilt on `017c9d7`; routed without the ECO, on s10's
-views after its global route, with the routed slice's views for the final timing), except the top's floorplan figures,
-which are run t9's (the floorplan has not changed since).
+Slice figures come from run s10 (slice RTL of commit `a14fcc7`, flow of commit `0159b8c`, built again on `202f9c5`, on
+`017c9d7` and, on a new machine, on `4caaa44`) and its whole sign-off run. Top figures come from run t15 (t12's RTL, floorplan
+and tree, hold repaired at global route, routed clean; flow of `b813fbb`) and its sign-off, and, where named, from run t12
+(flow of `5c15572`, routed without a hold repair) or t9 (the floorplan, unchanged since).
 Paths into the register files are estimates at every level, since their timing view is typical only. The bench, coverage
 and mutant figures are from the current RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 40 ps setup uncertainty | 1.25 ns | slice +10.7 ps routed (sign-off, both modes); top routed -52.3 ps in `func` (sign-off, 13 of 29,384 endpoints, worst the `cl4_cmd_valid` input into a clock gate's enable; t12 without the ECO -36.0 ps), passes in `shift`; flat over both levels -34.2 ps in `func` (TNS -1,401.1 ps), +5,237.5 ps in `shift` | s10, t14, `make flat-timing` |
-| Hold at FF, 8 ps uncertainty | 0 ps | slice +5.9 ps routed (sign-off); top routed -32.9 ps at FF in both modes (sign-off, 94 endpoints, 398.0 ps in all; -4.7 ps at TT on 3; SS passes; t12 without the ECO -48.7 ps on 82); flat -33.1 ps at FF and +11.2 ps at SS in `func`, +8.5 ps at FF and +32.0 ps at SS in `shift` | s10, t14, `make flat-timing` |
+| Core clock at SS, 5% OCV, 40 ps setup uncertainty | 1.25 ns | slice +10.7 ps routed (sign-off, both modes); top routed -42.9 ps in `func` (sign-off, 21 of 29,384 endpoints, worst the `cl7_wr_valid` input into a clock gate's enable; t12 -36.0 ps), passes in `shift`; flat over both levels -50.2 ps in `func` (TNS -2,734.4 ps), +5,240.4 ps in `shift` | s10, t15, `make flat-timing` |
+| Hold at FF, 8 ps uncertainty | 0 ps | slice +5.9 ps routed (sign-off); top routed -34.6 ps at FF in both modes (sign-off, 52 endpoints, 193.5 ps in all; -4.3 ps at TT on 1; SS passes; t12 -48.7 ps on 82); flat -34.8 ps at FF and +19.9 ps at SS in `func`, +8.1 ps at FF and +31.3 ps at SS in `shift` | s10, t15, `make flat-timing` |
 | Aggregate throughput, sustained workload | at least 6 beats per cycle | 7.55 | bench `workload` |
 | Read command latency, cluster to target port | at most 8 cycles | 6 | bench `latency` |
 | Read data latency, target port to cluster | at most 6 cycles | 4 | bench `latency` |
-| Idle standard-cell power | at most 15% of full load | 3.00% (TT, both levels routed and extracted: 3.631 mW idle against 121.056 mW) | `make idle-power` on s10 and t14 |
-| Flops behind clock gates in the idle stretch | at least 95% | 99.69% (45,998 of 46,141 flops without a clock edge) | `make idle-power` on s10 and t14 |
+| Idle standard-cell power | at most 15% of full load | 3.00% (TT, both levels routed and extracted) | `make idle-power` on s10 and t15 |
+| Flops behind clock gates in the idle stretch | at least 95% | 99.69% | `make idle-power` on s10 and t15 |
 | Clock skew, slice, routed | at most 100 ps | 53.0 ps SS, 42.4 ps TT, 36.5 ps FF | `make clock-check-slice` on s10 |
 | Clock insertion, slice, routed | at most 595 ps | 301.8 ps SS, 224.3 ps TT, 180.9 ps FF | `make clock-check-slice` on s10 |
-| Clock skew and insertion, whole block | 100 ps, 595 ps | routed, flat: 168.6 and 658.8 ps at SS (both miss), 146.8 and 525.7 ps at TT, 135.0 and 447.9 ps at FF (skew misses at every corner) | `make clock-check-top` on t14 |
-| SLVT instances | at most 25% | slice 3.80% routed (s10), top 1.91% routed (t14) | `make slvt-slice slvt-top` |
-| Banned cells in synthesized, placed, tree and routed netlists | 0 | 0 at both levels at every stage; routed slice 0 of 197,179 (s10), routed top 0 of 2,579,102 (t14, fill included) | `scripts/celllist.tcl report`, `make banned-routed` |
+| Clock skew and insertion, whole block | 100 ps, 595 ps | routed, flat: 168.8 and 660.9 ps at SS (both miss), 150.1 and 530.5 ps at TT, 140.1 and 454.5 ps at FF (skew misses at every corner) | `make clock-check-top` on t15 |
+| SLVT instances | at most 25% | slice 3.80% routed (s10), top 1.89% routed (t15) | `make slvt-slice slvt-top` |
+| Banned cells in synthesized, placed, tree and routed netlists | 0 | 0 at both levels at every stage; routed slice 0 of 197,179 (s10), routed top 0 of 2,579,713 (t15, fill included) | `scripts/celllist.tcl report`, `make banned-routed` |
 | Slice cells (sign-off ceiling 40,000, plan 20,000) | | 24,218 synthesized, 26,977 routed | s10 |
-| Spine cells (sign-off ceiling 34,000, plan 17,000) | | 33,412 synthesized (t3), 71,628 after global route and routed, with 15,181 hold buffers from the tree stage (t12), 72,614 after the ECO (t14) | t3, t12, t14 |
+| Spine cells (sign-off ceiling 34,000, plan 17,000) | | 33,412 synthesized (t3), 71,628 after global route with 15,181 hold buffers from the tree stage (t12), 72,072 with the hold repair at global route, routed (t15) | t3, t12, t15 |
 | Tracker depth | 20 to 32 | 20 | doc/spec.rst, Tracker and buffers |
 | Slice utilization and aspect | 50%, about 1:2 (plan: up to 1:2.3 if the spine does not route) | 51.1% routed, 156.06 x 68.04 um core (height over width 0.444) | `make floorplan-routed-slice` on s10 |
 | Top aspect and plain channels | about 5:2, at most 10 um | 673.06 x 269.46 um (2.50:1), 7.67 um, spine band 117.06 um | t9 |
-| Global-route overflow | 0 | slice 0; top 0 after its tree, and 0 in the ECO's new global route | s10, t12, t14 |
-| Detailed-route markers | 0 | slice 0, and sign-off DRC passes; top 0 after detailed routing without the ECO (17 iterations, sign-off routing, DRC and LVS pass); 16 after the first session of the ECO's route (routing and LVS fail; sign-off DRC, which runs on 368 of 1,836 windows, passes) | s10, t12, t14 |
-| Static IR drop, slice and top | 1.0% and 2.0% | slice 0.87% VDD, 0.75% VSS (sign-off); top 1.67% VDD, 1.61% VSS (sign-off, passes, fed from the top's 62 M9 pin shapes of each supply) | s10, t12 |
+| Global-route overflow | 0 | slice 0; top 0 after its tree and its repairs | s10, t15 |
+| Detailed-route markers | 0 | slice 0; top 0 after 31 iterations; sign-off routing, DRC (368 of 1,836 windows) and LVS pass at both levels | s10, t15 |
+| Static IR drop, slice and top | 1.0% and 2.0% | slice 0.87% VDD, 0.75% VSS (sign-off); top 1.67% VDD, 1.61% VSS on t12, fed from the top's 62 M9 pin shapes of each supply; the sign-off check passes again on t15 | s10, t12, t15 |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | top 30 and 19 (current RTL), slice 27 and 19 | `signoff run --only mutants` |
-| Scan shift through every chain | every chain | slice 3 chains routed (s10), top 31 chains routed (46,141 flops, 0 failed chains, t12) | `make scan-shift-slice scan-shift-top` on s10 and t12 |
+| Scan shift through every chain | every chain | slice 3 chains routed (s10), top 31 chains routed (46,141 flops, 0 failed chains) | `make scan-shift-slice scan-shift-top` on s10 and t15 |
 
 The plan's sizes were first estimates. The slice came to 4,567 flops and about 24,000 cells at 20 tracker entries, so it
 has three scan chains; its core is 156.06 x 68.04 um. The spine came to 9,558 flops and about 33,400 cells after synthesis.
@@ -146,7 +130,7 @@ Other targets:
 | `make final-slice` | the slice's GDS, its LEF and one Liberty per corner (one corner a session), and its layout picture |
 | `make abstract-grt-slice` | the slice's views from its global-routed database, for the top's tree before the slice is routed |
 | `make place-top`, `make cts-top`, `make grt-top` | the top through placement, its tree, or global route |
-| `make route-top`, `make eco-top`, `make final-top gds-top` | the top's detailed route and fill, its ECO on the extracted layout (repair, then a new route in two sessions), and its final stage and GDS; `TOP_FINAL_INPUT=5_3_fill` takes the final stage from the layout without the ECO |
+| `make route-top`, `make eco-top`, `make final-top gds-top` | the top's detailed route and fill, its optional ECO on the extracted layout (repair, then a new route in two sessions), and its final stage and GDS, which take the routed layout; `TOP_FINAL_INPUT=5_4_eco` takes the ECO's layout |
 | `make handoff` | each level's GDS, final netlist, SPEF, SDC, LEF and one Liberty per corner under `build/handoff` |
 | `make signoff` | both levels from a clean checkout to GDS, both whole sign-off runs, every own check, one verdict a line |
 | `make signoff-checks` | the own checks alone on the routed databases as they stand |
