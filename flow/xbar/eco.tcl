@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/lib/load.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
 source $::env(FLOW_DIR)/lib/repair.tcl
 source $::env(DESIGN_DIR)/views.tcl
+source $::env(DESIGN_DIR)/eco_clock.tcl
 
 # ECO ON THE ROUTED LAYOUT
 # Hold, slew and setup misses that the routed layout leaves are repaired on
@@ -24,32 +25,6 @@ set_parasitics_model
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 foreach corner_name $corners {
     read_spef -corner $corner_name $build/${eco_name}_before.spef
-}
-
-# PORT MARGIN
-# The port budgets count from a register at the mean clock arrival
-# (at_mean_arrival), which the constraints pick when they are read, over
-# the spine's registers alone, while sign-off's mean takes in the slices'
-# registers too. The input budgets are first tightened to the flat mean
-# on the extracted layout (flat_mean.tcl). Run t16's second round also
-# read the cl7_wr_valid input into port 7's stage gate at +10 ps or better
-# after its repair, where the final stage read -25.3 ps through the same
-# cells, for a cause not found; ECO_PORT_MARGIN (ps) tightens the cluster
-# and target port budgets by that much more for this repair only.
-source $::env(DESIGN_DIR)/flat_mean.tcl
-set flat_margin [flat_port_budgets]
-set eco_port_margin [expr {[info exists ::env(ECO_PORT_MARGIN)] ? $::env(ECO_PORT_MARGIN) : 0}]
-if {$eco_port_margin > 0} {
-    foreach name {core_clock cluster_budget target_budget cluster_inputs cluster_outputs target_inputs target_outputs} {
-        if {![info exists ::$name]} {
-            error "ECO: the constraints set no $name"
-        }
-    }
-    set_input_delay {*}$::core_clock -max [expr {$::cluster_budget + $flat_margin + $eco_port_margin}] $::cluster_inputs
-    set_output_delay {*}$::core_clock -max [expr {$::cluster_budget + $eco_port_margin}] $::cluster_outputs
-    set_input_delay {*}$::core_clock -max [expr {$::target_budget + $flat_margin + $eco_port_margin}] $::target_inputs
-    set_output_delay {*}$::core_clock -max [expr {$::target_budget + $eco_port_margin}] $::target_outputs
-    utl::report "ECO: port budgets $eco_port_margin ps tighter for the repair"
 }
 
 set block [ord::get_db_block]
@@ -79,6 +54,48 @@ foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
         dict set routed_pins [$net getName] [net_pins $net]
     }
+}
+
+# CLOCK TRIM
+# ECO_CLOCK_LIMIT and ECO_CLOCK_FLOOR (ps at SS, without derates):
+# padding buffers of the clock tree are taken out where registers below
+# them arrive later than the limit and none would fall below the floor
+# (eco_clock.tcl). It comes before the port budgets, which count from the
+# mean clock arrival, and after the routed layout is recorded, so that
+# the joined clock nets are routed again.
+set clock_trim [expr {[info exists ::env(ECO_CLOCK_LIMIT)] && [info exists ::env(ECO_CLOCK_FLOOR)]}]
+if {$clock_trim} {
+    set trim_limit $::env(ECO_CLOCK_LIMIT)
+    set trim_floor $::env(ECO_CLOCK_FLOOR)
+    eco_clock_report before
+    eco_clock_trim $trim_limit $trim_floor
+    eco_clock_report trimmed
+}
+
+# PORT MARGIN
+# The port budgets count from a register at the mean clock arrival
+# (at_mean_arrival), which the constraints pick when they are read, over
+# the spine's registers alone, while sign-off's mean takes in the slices'
+# registers too. The input budgets are first tightened to the flat mean
+# on the extracted layout (flat_mean.tcl). Run t16's second round also
+# read the cl7_wr_valid input into port 7's stage gate at +10 ps or better
+# after its repair, where the final stage read -25.3 ps through the same
+# cells, for a cause not found; ECO_PORT_MARGIN (ps) tightens the cluster
+# and target port budgets by that much more for this repair only.
+source $::env(DESIGN_DIR)/flat_mean.tcl
+set flat_margin [flat_port_budgets]
+set eco_port_margin [expr {[info exists ::env(ECO_PORT_MARGIN)] ? $::env(ECO_PORT_MARGIN) : 0}]
+if {$eco_port_margin > 0} {
+    foreach name {core_clock cluster_budget target_budget cluster_inputs cluster_outputs target_inputs target_outputs} {
+        if {![info exists ::$name]} {
+            error "ECO: the constraints set no $name"
+        }
+    }
+    set_input_delay {*}$::core_clock -max [expr {$::cluster_budget + $flat_margin + $eco_port_margin}] $::cluster_inputs
+    set_output_delay {*}$::core_clock -max [expr {$::cluster_budget + $eco_port_margin}] $::cluster_outputs
+    set_input_delay {*}$::core_clock -max [expr {$::target_budget + $flat_margin + $eco_port_margin}] $::target_inputs
+    set_output_delay {*}$::core_clock -max [expr {$::target_budget + $eco_port_margin}] $::target_outputs
+    utl::report "ECO: port budgets $eco_port_margin ps tighter for the repair"
 }
 
 # The slack comes in the libraries' unit, ps
@@ -346,6 +363,10 @@ close $channel
 
 global_route -end_incremental -congestion_report_file $reports/${eco_name}_congestion.rpt
 write_db $build/${eco_name}_grt.odb
+
+if {$clock_trim} {
+    eco_clock_report repaired
+}
 
 # Timing on placement estimates of the changed nets and the extracted
 # parasitics of the rest, for the record

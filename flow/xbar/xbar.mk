@@ -185,9 +185,17 @@ $(TOP)/5_3_fill.odb: $(TOP)/fill.sha
 eco-top: $(TOP)/5_5_eco.odb
 ECO_ENV := env FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow DESIGN_DIR=flow/xbar \
 	KIT_DIR=$(FINAL_KIT) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) CORNERS="SS FF"
-ECO_SCRIPTS := $(TOP_SDC) $(TOP_SETUP) flow/xbar/views.tcl flow/xbar/eco_extract.tcl flow/xbar/eco.tcl \
+ECO_SCRIPTS := $(TOP_SDC) $(TOP_SETUP) flow/xbar/views.tcl flow/xbar/eco_extract.tcl flow/xbar/eco.tcl flow/xbar/eco_clock.tcl \
 	flow/lib/load.tcl flow/lib/report.tcl flow/lib/repair.tcl flow/xbar/flat_mean.tcl \
 	$(FINAL_KIT)/macros/xbar_slice_ss.latency $(FINAL_KIT)/macros/xbar_slice_ff.latency
+# The second round also trims the clock tree on the extracted layout
+# (eco_clock.tcl): padding buffers come out where registers below them
+# are later than the limit and none would fall below the floor (ps at SS
+# without derates). Run t17's routed tree spread from 496.6 to 634.0 ps
+# against skew 100 ps and insertion 595 ps; the floor is the slices'
+# earliest register.
+ECO_CLOCK_LIMIT ?= 585
+ECO_CLOCK_FLOOR ?= 493
 # The route session exits with status 3 when the router stops on pins
 # without an access point, which it lists; the next session reads the
 # repaired layout afresh and routes those pins' nets too (at most six).
@@ -228,7 +236,7 @@ $$(TOP)/$(1).odb $$(TOP)/$(1)_route.odb: $$(TOP)/$(1)_route.sha
 	test -f $$(TOP)/$(1).odb
 endef
 $(eval $(call eco_round,5_4_eco,5_2_route,ECO_PORT_MARGIN=0,ECO_SCAN_ENABLE_RADIUS=all))
-$(eval $(call eco_round,5_5_eco,5_4_eco_route,ECO_PORT_MARGIN=10,ECO_SCAN_ENABLE_RADIUS=all))
+$(eval $(call eco_round,5_5_eco,5_4_eco_route,ECO_PORT_MARGIN=10 ECO_CLOCK_LIMIT=$(ECO_CLOCK_LIMIT) ECO_CLOCK_FLOOR=$(ECO_CLOCK_FLOOR),ECO_SCAN_ENABLE_RADIUS=all))
 
 # FINAL STAGE
 # The final timing reads the routed slice's views from their own kit.

@@ -1,0 +1,299 @@
+# CLOCK TRIM ON THE ROUTED TREE
+# The tree stage balances the spine on placement parasitics, where its
+# registers spread over 60.9 ps at SS (run t17, 516.6 to 577.5 ps). On
+# t17's routed, extracted layout they spread from 505 to 634 ps, and the
+# flat clock check read skew 144.4 ps and insertion 634.0 ps at SS against
+# 100 and 595 ps. The latest registers are whole gated subtrees behind
+# chains of padding buffers that the tree builder put in on placement
+# estimates (five BUFx24 of about 30 ps each ahead of slice 0's east
+# return buffer), and the earliest are the slices' first registers
+# (493.4 ps: the slice pin plus the view's shortest own tree).
+#
+# eco_clock_trim takes padding buffers out of the routed tree on the
+# extracted parasitics, at the slow corner and without the constraints'
+# derates, as the clock check measures. It plans the whole trim on one
+# timing of the layout: walking down from the root, a padding buffer is
+# taken out when its subtree's latest register, less what is already
+# taken out above it, is later than the limit, and its earliest register
+# would stay at or above the floor once its own delay (input to output
+# arrival) is taken out too. The one nearest the root goes first, so one
+# removal serves a whole subtree. Slices count with the arrival at their
+# clock pin plus their view's shortest and longest own tree.
+#
+# Padding buffers are the tree builder's (delaybuf_*) and the tree stage's
+# leaf balance (clock_leaf_delay_*); no other clock buffer is touched.
+# A repair session on t17's first route with limit 585 ps and floor 493 ps
+# took out seven in two rounds and read the spine's latest register at
+# 601.5 ps (from 634.0 ps), on estimated wires for the joined nets: port
+# 3's write bus gate, fifteen stages from the root with no padding among
+# them (five of them long-wire buffers). Giving that path's slowest
+# stages stronger cells one at a time made it later at every step in the
+# same session (601.5 to 634.0 ps after ten), from the larger input loads
+# on the long wires, so no cell is upsized here. The
+# nets of the removed buffers lose their extracted wire, and the route
+# that follows the repair routes them again.
+
+proc eco_clock_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc eco_clock_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK} && [$iterm getNet] ne "NULL"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc eco_clock_tree_cell {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match BUF* $master] || [string match ICG* $master]}]
+}
+
+proc eco_clock_padding {inst} {
+    set name [$inst getName]
+    return [expr {[string match BUF* [[$inst getMaster] getName]]
+        && ([string match delaybuf_* $name] || [string match clock_leaf_delay_* $name])}]
+}
+
+# The constraints' own derate lines, applied again after a measurement
+proc eco_clock_derates {} {
+    set stream [open $::env(SDC_FILE)]
+    set lines [split [read $stream] \n]
+    close $stream
+    set applied 0
+    foreach line $lines {
+        if {[regexp {^\s*set_timing_derate\s} $line]} {
+            eval $line
+            incr applied
+        }
+    }
+    if {!$applied} {
+        error "eco_clock: no set_timing_derate in $::env(SDC_FILE)"
+    }
+}
+
+# Arrival (ps, latest rise) at an iterm, without derates
+proc eco_clock_arrival {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    return [get_property $pin arrival_max_rise]
+}
+
+# {sinks leaves}: sinks is a dict of register clock pin name -> arrival;
+# leaves a dict of driving instance name -> {low high} of the registers
+# it drives directly, slices' registers included.
+proc eco_clock_measure {} {
+    set block [ord::get_db_block]
+    set sinks [dict create]
+    set leaves [dict create]
+    foreach pin [get_pins [all_registers -clock core_clk -clock_pins]] {
+        set cell [get_cells -of_objects $pin]
+        set ref [get_property $cell ref_name]
+        if {[string match ICG* $ref]} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || abs($arrival) > 1e6} {
+            error "eco_clock: no clock arrival at [get_full_name $pin]"
+        }
+        if {[[$inst getMaster] isBlock] && [string match xbar_slice* [[$inst getMaster] getName]]} {
+            set insertion [slice_insertion SS]
+            set low [expr {$arrival + [dict get $insertion min]}]
+            set high [expr {$arrival + [dict get $insertion max]}]
+        } else {
+            set low $arrival
+            set high $arrival
+        }
+        dict set sinks [get_full_name $pin] [list $low $high]
+        set driver [[$iterm getNet] getFirstOutput]
+        set name [[$driver getInst] getName]
+        if {[dict exists $leaves $name]} {
+            lassign [dict get $leaves $name] old_low old_high
+            set low [expr {min($low, $old_low)}]
+            set high [expr {max($high, $old_high)}]
+        }
+        dict set leaves $name [list $low $high]
+    }
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeregfile*"] {
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {![string match *clk [get_property $pin name]]} continue
+            set arrival [get_property $pin arrival_max_rise]
+            dict set sinks [get_full_name $pin] [list $arrival $arrival]
+            set iterm [sta::sta_to_db_pin $pin]
+            set name [[[$iterm getNet] getFirstOutput] getInst]
+            set name [$name getName]
+            if {[dict exists $leaves $name]} {
+                lassign [dict get $leaves $name] old_low old_high
+                set arrival_low [expr {min($arrival, $old_low)}]
+                set arrival_high [expr {max($arrival, $old_high)}]
+                dict set leaves $name [list $arrival_low $arrival_high]
+            } else {
+                dict set leaves $name [list $arrival $arrival]
+            }
+        }
+    }
+    return [list $sinks $leaves]
+}
+
+# {low high} of every register below inst, memoized in the array named range
+proc eco_clock_range {inst leaves range_name} {
+    upvar #0 $range_name range
+    set name [$inst getName]
+    if {[info exists range($name)]} {
+        return $range($name)
+    }
+    set low 1e9
+    set high -1e9
+    if {[dict exists $leaves $name]} {
+        lassign [dict get $leaves $name] low high
+    }
+    set output [eco_clock_output $inst]
+    if {$output ne "NULL"} {
+        foreach iterm [[$output getNet] getITerms] {
+            set load [$iterm getInst]
+            if {$load ne $inst && [$iterm isInputSignal] && [eco_clock_tree_cell $load]} {
+                lassign [eco_clock_range $load $leaves $range_name] load_low load_high
+                set low [expr {min($low, $load_low)}]
+                set high [expr {max($high, $load_high)}]
+            }
+        }
+    }
+    set range($name) [list $low $high]
+    return $range($name)
+}
+
+# Plans the trim below inst: appends {name step} to the list named plan
+proc eco_clock_plan {inst leaves removed limit floor plan_name {parent_taken 0}} {
+    upvar #0 $plan_name plan
+    lassign [eco_clock_range $inst $leaves ::eco_clock_ranges] low high
+    if {$high < -1e8} {
+        return
+    }
+    set taken 0
+    if {[eco_clock_padding $inst] && !$parent_taken} {
+        set step [expr {[eco_clock_arrival [eco_clock_output $inst]] - [eco_clock_arrival [eco_clock_input $inst]]}]
+        set input_net [[eco_clock_input $inst] getNet]
+        set output_net [[eco_clock_output $inst] getNet]
+        set alone [expr {[llength [$input_net getITerms]] == 2 || [llength [$output_net getITerms]] == 2}]
+        if {$alone && $high - $removed > $limit && $low - $removed - $step >= $floor} {
+            lappend plan [list [$inst getName] $step]
+            set removed [expr {$removed + $step}]
+            set taken 1
+        }
+    }
+    # The registers this cell drives directly, as the plan leaves them
+    if {[dict exists $leaves [$inst getName]]} {
+        lassign [dict get $leaves [$inst getName]] own_low own_high
+        lappend ::eco_clock_planned [list [$inst getName] [expr {$own_low - $removed}] [expr {$own_high - $removed}]]
+    }
+    set output [eco_clock_output $inst]
+    if {$output eq "NULL"} {
+        return
+    }
+    foreach iterm [[$output getNet] getITerms] {
+        set load [$iterm getInst]
+        if {$load ne $inst && [$iterm isInputSignal] && [eco_clock_tree_cell $load]} {
+            eco_clock_plan $load $leaves $removed $limit $floor $plan_name $taken
+        }
+    }
+}
+
+# Takes out padding buffers in rounds, each planned on the timing as it
+# stands, with the joined nets estimated from placement; returns their
+# names. A padding buffer goes only where its driver takes its loads with
+# no more load than before: it drives one load, or it is its driver's only
+# load. On t17 a plan in one round took out two buffers in a row below a
+# BUFx16f wire buffer, which then drove their five loads beside its own:
+# the registers behind that wire buffer's other branch came 15 ps later
+# than planned. Below a buffer taken out, none goes in the same round.
+# limit and floor in ps at SS without derates.
+proc eco_clock_trim {limit floor {rounds 6}} {
+    set block [ord::get_db_block]
+
+    # The tree's root is the first clock cell on the core_clk port's net
+    set roots {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getName] ne "core_clk"} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isInputSignal] && [eco_clock_tree_cell [$iterm getInst]]} {
+                lappend roots [$iterm getInst]
+            }
+        }
+    }
+    if {![llength $roots]} {
+        error "eco_clock: no clock cell on the core_clk port's net"
+    }
+
+    set all_names {}
+    for {set round 0} {$round < $rounds} {incr round} {
+        unset_timing_derate
+        lassign [eco_clock_measure] sinks leaves
+        set lows {}
+        set highs {}
+        dict for {name range} $sinks {
+            lappend lows [lindex $range 0]
+            lappend highs [lindex $range 1]
+        }
+        array unset ::eco_clock_ranges
+        set ::eco_clock_plan {}
+        set ::eco_clock_planned {}
+        foreach root $roots {
+            eco_clock_plan $root $leaves 0.0 $limit $floor ::eco_clock_plan
+        }
+        set planned_low [tcl::mathfunc::min {*}[lmap entry $::eco_clock_planned {lindex $entry 1}]]
+        set planned_high [tcl::mathfunc::max {*}[lmap entry $::eco_clock_planned {lindex $entry 2}]]
+        utl::report [format "ECO clock trim round %d: %d register clock pins at %.1f to %.1f ps (limit %.1f, floor %.1f); %d padding buffers to take out, planned %.1f to %.1f ps" \
+            $round [dict size $sinks] [tcl::mathfunc::min {*}$lows] [tcl::mathfunc::max {*}$highs] $limit $floor \
+            [llength $::eco_clock_plan] $planned_low $planned_high]
+        eco_clock_derates
+        if {![llength $::eco_clock_plan]} {
+            break
+        }
+        set names {}
+        set nets {}
+        foreach entry $::eco_clock_plan {
+            lassign $entry name step
+            lassign $::eco_clock_ranges($name) low high
+            utl::report [format "ECO clock: take out %s (%.1f ps), registers below %.1f to %.1f ps" $name $step $low $high]
+            lappend names $name
+            set inst [$block findInst $name]
+            lappend nets [[[eco_clock_input $inst] getNet] getName] [[[eco_clock_output $inst] getNet] getName]
+        }
+        # remove_buffers takes the names as separate words (flow/xbar/clock.tcl)
+        remove_buffers {*}$names
+        lappend all_names {*}$names
+
+        # The joined nets lose their extracted wire; each is estimated from
+        # placement until the route after the repair
+        foreach name [lsort -unique $nets] {
+            if {[$block findNet $name] eq "NULL"} continue
+            est::estimate_parasitic_net [lindex [get_nets $name] 0]
+        }
+    }
+    utl::report "ECO clock: [llength $all_names] padding buffers taken out"
+    return $all_names
+}
+
+# Clock spread as timed now, without derates, for the record
+proc eco_clock_report {label} {
+    unset_timing_derate
+    lassign [eco_clock_measure] sinks leaves
+    eco_clock_derates
+    set lows {}
+    set highs {}
+    dict for {name range} $sinks {
+        lappend lows [lindex $range 0]
+        lappend highs [lindex $range 1]
+    }
+    set earliest [lindex [lsort -real -index 1 [lmap {name range} $sinks {list $name [lindex $range 0]}]] 0]
+    set latest [lindex [lsort -real -decreasing -index 1 [lmap {name range} $sinks {list $name [lindex $range 1]}]] 0]
+    utl::report [format "ECO clock %s: earliest %.1f ps (%s), latest %.1f ps (%s), spread %.1f ps at SS without derates" \
+        $label [lindex $earliest 1] [lindex $earliest 0] [lindex $latest 1] [lindex $latest 0] \
+        [expr {[lindex $latest 1] - [lindex $earliest 1]}]]
+}
