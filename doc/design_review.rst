@@ -66,9 +66,9 @@ check, and on both levels' synthesized netlists in the gate-level check.
      - Medium
      - Six ``core_clk`` chains and one ``reg_clk`` chain in the spine. About
        20,000 spine cells expected, corrected after the first synthesis
-     - Scan shift of the routed top of run t12 (31 chains, 46,141 flops)
-       and of the routed slice of run s10 (three chains), scan-target check
-       on the routed slice of run s10, first synthesis
+     - Scan shift of the routed top of run t17e (31 chains, 46,141 flops,
+       none failed) and of the routed slice of run s10 (three chains),
+       scan-target check on the routed slice of run s10, first synthesis
    * - R7
      - Counted from an ideal clock at the port, a target output launched at
        595 ps of insertion needs 772 ps against 585 ps. The slice's own
@@ -79,10 +79,10 @@ check, and on both levels' synthesized netlists in the gate-level check.
        leaves the top 125 ps
      - Slice sign-off timing on the routed slice of run s10, which passes in
        both modes at every corner (whole run SIGNOFF PASS). Top sign-off
-       timing and flat timing on the routed top of run t15 (hold repaired
-       before the detailed route), which miss (sign-off setup -42.9 ps on
-       21 endpoints and flat -50.2 ps in func; the worst is the cl7_wr_valid
-       input into port 7's stage clock gate enable)
+       timing on the routed top of run t17e (t17 after two ECO rounds),
+       which passes in both modes at every corner (setup +14.7 ps at SS,
+       hold +4.4 ps at FF), and flat timing on the same layout, which
+       misses func setup at SS by 52.7 ps on write bus paths into slice 0
    * - S1
      - Several heads held on one line had no recorded order. A later command
        could overtake an earlier held one, or two held heads could each wait
