@@ -652,6 +652,26 @@ column give the tool's lines, the cause and the fix.
      - LVS passes
      - 71,646, 10,317.3
      - xbar_top_t17.rst
+   * - t17e
+     - t17's first route through two ECO rounds, the second with the clock trim (c500a6f); both routes clean
+     - Final, extracted, routed slice views
+     - -19.2
+     - -42.3
+     - +4.4 at FF
+     - 0
+     - 0
+     - 71,909, 10,334.3
+     - xbar_top_t17_eco.rst
+   * - t17e
+     - same
+     - Sign-off, whole run
+     - +14.7
+     - 0
+     - +4.4 at FF
+     - 0
+     - DRC and LVS pass
+     - 71,909, 10,334.3
+     - xbar_top_t17_eco.rst
 
 Runs s1 to s3 used the RTL of their commit, s4, t3 and t4 the RTL of commit
 a4d14ad, and s5 to s10 the RTL of a14fcc7, which is
@@ -667,7 +687,8 @@ first session of their routes ran on 8 threads, and t14's second route
 session on 4 until it was stopped; t15 ran on 6 threads up to global
 route and 8 for detailed routing and the final stage; t16's ECO sessions,
 routes and final stages ran on 8 threads; t17 ran on 6 threads up to global
-route and 8 from the detailed route on.
+route and 8 from the detailed route on; t17e's first ECO repair session
+ran on 4 threads, and its routes, its second round and its final stage on 8.
 
 Run t4 is a trial: its slice view is not one that the flow writes, so its
 figures stand only as the first measure of the top's tree.

@@ -152,3 +152,96 @@ two's layout (332 s)::
   first route 129.2 ps), at FF 317.9 to 406.9 ps.
 - 71,909 cells, 10,334.3 um2 of cells, 2.0% SLVT; 0 banned of 2,579,243
   instances.
+
+Own checks
+----------
+
+``make -k OWN_ROUTED=1 OWN_THREADS=2 banned-routed slvt-top
+clock-check-top flat-timing idle-power`` and ``make OWN_ROUTED=1
+OWN_THREADS=2 scan-shift-top`` on the final databases, beside the
+sign-off run; each check's bad-input case failed first, as it must
+(for example clock skew 638.8 ps and flat setup -1,262.7 ps, SLVT 26.93%,
+two crossed slice chains in the scan shift case). The slice's own checks
+were run again on the slice of this run (``floorplan-routed-slice
+slvt-slice clock-check-slice scan-shift-slice reset-x``) and pass as on
+s10.
+
+- Banned cells: 0 of 2,579,243 instances in the routed top, 0 in the
+  routed slice: pass.
+- SLVT share: 1.98%: pass.
+- Idle power: 3.02% of full load, 99.69% of flops gated off in the idle
+  stretch: pass.
+- Scan shift: 31 chains, 46,141 flops, none failed: pass.
+- Clock check, flat: skew 115.1 ps and insertion 604.6 ps at SS (earliest
+  489.5 ps at slice 4's reset copy, latest at
+  ``u_port3.wbus_data[123]``), 102.9 and 481.8 ps at TT, 101.4 and
+  414.7 ps at FF: fails (t17's first route: 144.4 and 634.0 ps at SS,
+  116.6 ps at TT, 111.3 ps at FF).
+- Flat timing: ``func`` at SS setup -52.7 ps (hold +19.9 ps), at FF setup
+  +208.5 ps and hold +0.4 ps; ``shift`` at SS setup +5,271.9 ps and hold
+  +52.5 ps, at FF setup +5,492.3 ps and hold +9.1 ps: fails on ``func``
+  setup at SS. The ten worst paths are all from the spine's port write
+  bus registers into write beat registers of slices 0, 3 and 7; the worst
+  (``u_port6.wbus_data[72]`` into slice 0's ``u_write.beat_data[72]``)
+  reads 200.3 ps from the last spine buffer, a BUFx5 whose net
+  (``net40810``, 50.6 fF in the top's SPEF) reaches slice 0 and slice 4
+  at ``wbus_data[840]``, to slice 0's input buffer, which it reaches at
+  601.5 ps of slew. Sign-off, which times the slices by their views,
+  passes on the same layout with +14.7 ps at worst; the two reads of this
+  path were not compared in this run, and the cause of the difference is
+  not established.
+
+Sign-off
+--------
+
+One whole run, ``signoff run signoff/xbar.toml -j 6``, on the final
+layout, and, once its timing checks had ended, an ``--only
+slack,electrical`` run with its own output folder; both are excerpted in
+``signoff_xbar_t17e.txt``. The whole run found nothing failing under the
+pending rows ``xbar:slack`` and ``xbar:electrical``, which made those two
+checks fail ("nothing fails under the pending row ...: remove the row");
+the rows were removed and the second run passed both::
+
+    PASS  electrical   13 of 13 items passed, 1599 s
+    PASS  slack        30 of 30 items passed, 1600 s
+    figures: period_ns=1.25 setup_slack_ns=0.014724 hold_slack_ns=0.004441
+
+Setup and hold pass in ``func`` and ``shift`` at SS, TT and FF (worst
+setup +14.7 ps at SS in ``func``, worst hold +4.4 ps at FF), and no pin
+is over the slew or capacitance limits. The whole run also passed lock,
+size, structure, design, bench, coverage, mutants, equivalence, the RTL
+proof, gate-level simulation, placement, grid, macros, crossings, power,
+parasitics, corners, LVS, DRC (368 of 1,836 windows, as the command
+draws them) and static IR drop; frozen, rebuilt and antenna do not
+apply.
+Clocks, sdc, constrained and exceptions (8,990 s), routing (9,933 s),
+levels and goals passed as well; faults does not apply. The whole run's
+verdict::
+
+    SIGNOFF FAIL xbar (not signed off): 27 passed; failed: slack, electrical; open: record; not applicable: frozen, antenna, rebuilt, faults
+
+Of these, slack and electrical pass in the later run above, and
+``record`` stays open on its pending row: ``runs/signoff.csv`` has no top
+row, which the command writes in a whole run with ``--record``. That run
+(about 2 h 45 min on this machine with ``-j 6``) did not fit in the
+session. Every sign-off check has now run on one layout, in both modes.
+
+What is open
+------------
+
+- The clock check: skew 115.1 ps and insertion 604.6 ps at SS (targets
+  100 and 595 ps), skew just over at TT and FF. The trim has taken out
+  the padding that the routed layout showed to be too much; port 3's
+  write bus gate needs feeding from the west in the tree stage, and the
+  slices' earliest registers (489.5 to 496.6 ps) then set the floor.
+- Flat timing: ``func`` setup -52.7 ps at SS on write bus paths into
+  slice 0, 3 and 7, which sign-off with the slice views reads as met; the
+  difference between the two reads is not explained yet.
+- ``xbar:record``: the top has no row in ``runs/signoff.csv`` until a
+  whole run ends without misses.
+- One ``make signoff`` from a clean checkout has not been run: this run
+  was built by stages over two sessions.
+
+The hand-off views of both levels were written from this layout and the
+slice (``make handoff``: GDS, LEF, Liberty at SS, TT and FF, netlist,
+SPEF and SDC under ``build/handoff``).

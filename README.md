@@ -9,7 +9,7 @@ for ordering, pulls write data into a 64-beat write buffer and holds returned re
 all. The spine holds the command arbiter with its credit counters, the write-pull arbiters, the write-bus broadcast, the
 return crossbar and the register block.
 
-![Routed top with its eight slices (run t17: split stage gate enable, first route, routed clean)](runs/xbar_route.png)
+![Routed top with its eight slices (run t17e: t17 after two ECO rounds with the clock trim, routed clean)](runs/xbar_route.png)
 
 ![Routed slice (run s10)](runs/xbar_slice_route.png)
 
@@ -40,32 +40,39 @@ Closed:
   clock skew and insertion at three corners (53.0 and 301.8 ps at SS), and scan shift through its three chains.
 
 Open:
-- Top run t17 (commit `b3ec950`, `runs/xbar_top_t17.rst`), built on a new machine from an empty build folder: the port
-  stage gate enable takes the two cluster inputs in its last gate, and the global route stage, the ECO and the final
-  stage count the input budgets from the flat mean clock arrival, slices' registers included, as sign-off does. Global
-  route read setup -20.8 ps and hold -2.1 ps at FF (t15: -105.3 and -14.8 ps); the detailed route ended clean after 33
-  iterations (2 h 26 min on 8 threads, 46.2 GB peak). The final stage on that first route, with no ECO round, reads
-  setup -59.2 ps at SS, hold -14.8 ps at FF, 10 pins over the 320 ps slew limit (worst 348.3 ps), and flat clock skew
-  129.2 ps at SS. The ECO's repair session on it read setup +12.1 ps and hold +10.0 ps and left no driver over 300 ps
-  of slew; its route (about an hour) was not run.
-- Sign-off of the top on run t17, as `--only` runs with their own output folders (`runs/signoff_xbar_t17.txt`): passed
-  lock, size, structure, design, equivalence, the RTL proof, gate-level simulation, placement, macros, crossings, LVS,
-  grid, static IR drop, power, parasitics and corners; the rest of its results are listed in that file. Open: slack (setup -41.5 ps at SS in `func` on 8 endpoints
-  and -37.5 ps on the `scan_out[29]` output; hold -14.8 ps at FF in `func` on 11 endpoints and -7.1 ps in `shift` on 7)
-  and electrical (10 pins over the slew limit, 0.348 ns), in `signoff/pending`. No cluster input into a gate enable
-  misses (t16 after two ECO rounds: `cl7_wr_valid` at -50.7 ps). These runs are not one `make signoff`: the top was
-  built by stages, and `make signoff` runs both ECO rounds, which t17 did not.
-- Own checks on the routed t17: banned cells (0 of 2,579,466) and SLVT share (1.94%) pass; the clock check (skew 144.4 ps
-  and insertion 634.0 ps at SS; skew over at every corner) and flat timing (`func` setup -71.8 ps at SS and hold
-  -15.0 ps at FF, `shift` hold -4.2 ps at FF) fail; idle power and scan shift were not obtained on t17 (t15's figures
-  stand for them), and the four-state reset check passes on the RTL.
+- Top run t17e (`runs/xbar_top_t17_eco.rst`): run t17's first route (commit `b3ec950`, `runs/xbar_top_t17.rst`) through
+  both ECO rounds, the second with a new step that takes padding buffers out of the routed clock tree on the extracted
+  layout (commit `c500a6f`). Both ECO routes ended clean (19 and 9 iterations, about an hour each on 8 threads). The
+  final stage reads setup -19.2 ps at SS on three inputs (timed from a reference register 46.6 ps after the flat mean,
+  so later than sign-off's start), hold +4.4 ps at FF and no pin over the slew limit.
+- Whole sign-off run of the top on t17e (`signoff run signoff/xbar.toml -j 6`, `runs/signoff_xbar_t17e.txt`):
+  passed lock, size, structure, design, bench, coverage, mutants, equivalence, the RTL proof, gate-level
+  simulation, placement, grid, macros, crossings, power, parasitics, corners, LVS, DRC, static IR drop, clocks, sdc,
+  constrained and exceptions. Slack and electrical failed there only on their pending rows, under which nothing failed
+  any more; with the rows removed, an `--only slack,electrical` run passes both: setup and hold met in `func` and
+  `shift` at every corner (worst setup +14.7 ps at SS, worst hold +4.4 ps at FF), no pin over the slew limit.
+  Routing, levels and goals passed too. Open: `record`, since `runs/signoff.csv` has no top row; it needs a whole
+  run with `--record` (about 2 h 45 min here), which did not fit in this session. The whole run's verdict line reads
+  `SIGNOFF FAIL xbar (not signed off): 27 passed; failed: slack, electrical; open: record`.
+- Own checks on t17e: banned cells (0 of 2,579,243), SLVT share (1.98%), idle power (3.02% of full load, 99.69% of
+  flops gated) and scan shift through all 31 chains (46,141 flops) pass. The clock check fails: skew 115.1 ps and
+  insertion 604.6 ps at SS, 102.9 ps skew at TT and 101.4 ps at FF (t17's first route: 144.4 and 634.0 ps at SS); the
+  latest register is port 3's write bus, whose gate at the west edge the tree feeds from a leaf 239 um east through two
+  long-wire buffers, with no padding left to take out. Flat timing fails `func` setup at SS by 52.7 ps on write bus paths
+  from the spine's port registers into slice 0 (the BUFx5 that drives both slices of the column reads 601.5 ps of slew
+  at slice 0's input buffer in the flat netlist); `func` hold (+0.4 ps at FF), `func` setup at FF and both `shift`
+  corners pass. The four-state reset check passes. The hand-off views of both levels (`make handoff`: GDS, LEF, Liberty
+  at three corners, netlist, SPEF, SDC) were written from t17e and the slice of s10. These runs are not one
+  `make signoff` from a clean checkout: the top was built by stages over two sessions.
 - Run t16 (commit `5811189`, `runs/xbar_top_t16.rst`): t15's routed layout through two ECO rounds; its final stage read
   setup -25.3 ps and hold +7.0 ps at FF, and its sign-off setup -50.7 ps at SS on the `cl7_wr_valid` input into port 7's
   gate enable, which led to the RTL change above. Its DRC, IR drop and clocks runs were lost with its machine.
-- The clock tree: balanced on placement parasitics (62.2 ps spread), it spreads over about 150 ps once routed. The late
-  leaves are whole gated subtrees behind the tree stage's padding buffers. Three ideas judged at global route on t15 (a
-  leaf balance on the router's parasitics, clock wires estimated 1.3 times longer, taking out the root buffer under a
-  clock gate) made it no better and are not in the flow.
+- The clock tree: balanced on placement parasitics (60.9 ps spread on t17), it spread over 137 to 150 ps once routed.
+  The late leaves were whole gated subtrees behind the tree builder's padding buffers; the second ECO round now takes
+  those out on the routed layout (t17e: 115.1 ps). What is left is a tree topology matter: port 3's write bus gate is
+  fed from the middle of the block, which only a new tree and route can change. Three ideas judged at global route on
+  t15 (a leaf balance on the router's parasitics, clock wires estimated 1.3 times longer, taking out the root buffer
+  under a clock gate) made it no better and are not in the flow.
 - Runs t13 and t14 (`runs/xbar_top_t13.rst`, `runs/xbar_top_t14.rst`) repaired hold by an ECO on t12's routed layout
   and routed the whole layout again; their routes left 68 and 16 markers. The ECO now routes only what it changed, and
   the router's stops on pins without an access point (DRT-1231) start a new route session.
@@ -80,8 +87,9 @@ Open:
 ## Targets
 
 Slice figures come from run s10 (slice RTL of commit `a14fcc7`, flow of commit `0159b8c`, built again on `202f9c5`, on
-`017c9d7` and, on a new machine, on `4caaa44`) and its whole sign-off run. Top figures come from run t17 (split stage gate enable, input budgets
-from the flat mean, first route with no ECO round; commit `b3ec950`) and its sign-off, where named from run t16 (t15's
+`017c9d7` and, on a new machine, on `4caaa44`) and its whole sign-off run. Top figures come from run t17e (run t17's route of commit `b3ec950`
+through two ECO rounds with the clock trim of commit `c500a6f`) and its whole sign-off run, where named from run t17 (the
+same layout before its ECO rounds), run t16 (t15's
 route after two ECO rounds of commit `5811189`) or run t15 (t12's RTL, floorplan and tree, hold repaired at global route,
 routed clean; flow of `b813fbb`), and, where named, from run t12
 (flow of `5c15572`, routed without a hold repair) or t9 (the floorplan, unchanged since).
@@ -90,29 +98,29 @@ and mutant figures are from the current RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 40 ps setup uncertainty | 1.25 ns | slice +10.7 ps routed (sign-off, both modes); top routed -41.5 ps in `func` (sign-off, 8 of 29,384 endpoints, worst a return buffer into a `cl2_rd_data` register; -37.5 ps on the `scan_out[29]` output; no ECO round; t16 after two rounds -50.7 ps on the `cl7_wr_valid` input into a gate enable), passes in `shift`; flat over both levels -71.8 ps in `func`, +5,289.2 ps in `shift` (t17; t16 -48.0 ps in `func`) | s10, t17, `make flat-timing` |
-| Hold at FF, 8 ps uncertainty | 0 ps | slice +5.9 ps routed (sign-off); top routed -14.8 ps at FF in `func` on 11 endpoints and -7.1 ps in `shift` on 7 (sign-off, no ECO round; t16 after two ECO rounds passed at every corner in both modes; t15 -34.6 ps on 52); flat -15.0 ps at FF and +19.9 ps at SS in `func`, -4.2 ps at FF and +49.8 ps at SS in `shift` (t17; t16 +2.1 ps at FF in `func`) | s10, t17, `make flat-timing` |
+| Core clock at SS, 5% OCV, 40 ps setup uncertainty | 1.25 ns | slice +10.7 ps routed (sign-off, both modes); top routed +14.7 ps in `func` (sign-off with the slice views, every corner; passes in `shift`; t17 before its ECO rounds -41.5 ps); flat over both levels -52.7 ps in `func` on write bus paths into slice 0, +5,271.9 ps in `shift` (t17e; t17 -71.8 ps in `func`) | s10, t17e, `make flat-timing` |
+| Hold at FF, 8 ps uncertainty | 0 ps | slice +5.9 ps routed (sign-off); top routed +4.4 ps at FF (sign-off, both modes at every corner; t17 before its ECO rounds -14.8 ps); flat +0.4 ps at FF and +19.9 ps at SS in `func`, +9.1 ps at FF and +52.5 ps at SS in `shift` (t17e) | s10, t17e, `make flat-timing` |
 | Aggregate throughput, sustained workload | at least 6 beats per cycle | 7.55 | bench `workload` |
 | Read command latency, cluster to target port | at most 8 cycles | 6 | bench `latency` |
 | Read data latency, target port to cluster | at most 6 cycles | 4 | bench `latency` |
-| Idle standard-cell power | at most 15% of full load | 3.00% (TT, both levels routed and extracted) | `make idle-power` on s10 and t15 |
-| Flops behind clock gates in the idle stretch | at least 95% | 99.69% | `make idle-power` on s10 and t15 |
+| Idle standard-cell power | at most 15% of full load | 3.02% (TT, both levels routed and extracted) | `make idle-power` on s10 and t17e |
+| Flops behind clock gates in the idle stretch | at least 95% | 99.69% | `make idle-power` on s10 and t17e |
 | Clock skew, slice, routed | at most 100 ps | 53.0 ps SS, 42.4 ps TT, 36.5 ps FF | `make clock-check-slice` on s10 |
 | Clock insertion, slice, routed | at most 595 ps | 301.8 ps SS, 224.3 ps TT, 180.9 ps FF | `make clock-check-slice` on s10 |
-| Clock skew and insertion, whole block | 100 ps, 595 ps | routed, flat: 144.4 and 634.0 ps at SS (both miss), 116.6 and 495.6 ps at TT, 111.3 and 424.8 ps at FF (skew misses at every corner; t16 150.1 and 642.7 ps at SS) | `make clock-check-top` on t17 |
-| SLVT instances | at most 25% | slice 3.80% routed (s10), top 1.94% routed (t17) | `make slvt-slice slvt-top` |
-| Banned cells in synthesized, placed, tree and routed netlists | 0 | 0 at both levels at every stage; routed slice 0 of 197,179 (s10), routed top 0 of 2,579,466 (t17, fill included) | `scripts/celllist.tcl report`, `make banned-routed` |
+| Clock skew and insertion, whole block | 100 ps, 595 ps | routed, flat: 115.1 and 604.6 ps at SS (both miss), 102.9 and 481.8 ps at TT, 101.4 and 414.7 ps at FF (skew misses at every corner; t17 before its ECO rounds 144.4 and 634.0 ps at SS) | `make clock-check-top` on t17e |
+| SLVT instances | at most 25% | slice 3.80% routed (s10), top 1.98% routed (t17e) | `make slvt-slice slvt-top` |
+| Banned cells in synthesized, placed, tree and routed netlists | 0 | 0 at both levels at every stage; routed slice 0 of 197,179 (s10), routed top 0 of 2,579,243 (t17e, fill included) | `scripts/celllist.tcl report`, `make banned-routed` |
 | Slice cells (sign-off ceiling 40,000, plan 20,000) | | 24,218 synthesized, 26,977 routed | s10 |
-| Spine cells (sign-off ceiling 34,000, plan 17,000) | | 33,412 synthesized (t3), 71,628 after global route with 15,181 hold buffers from the tree stage (t12), 72,072 with the hold repair at global route, routed (t15), 72,902 after two ECO rounds (t16), 71,646 routed on the split gate enable with no ECO round (t17) | t3, t12, t15, t16, t17 |
+| Spine cells (sign-off ceiling 34,000, plan 17,000) | | 33,412 synthesized (t3), 71,628 after global route with 15,181 hold buffers from the tree stage (t12), 72,072 with the hold repair at global route, routed (t15), 72,902 after two ECO rounds (t16), 71,646 routed on the split gate enable with no ECO round (t17), 71,909 after two ECO rounds (t17e) | t3, t12, t15, t16, t17, t17e |
 | Tracker depth | 20 to 32 | 20 | doc/spec.rst, Tracker and buffers |
 | Slice utilization and aspect | 50%, about 1:2 (plan: up to 1:2.3 if the spine does not route) | 51.1% routed, 156.06 x 68.04 um core (height over width 0.444) | `make floorplan-routed-slice` on s10 |
 | Top aspect and plain channels | about 5:2, at most 10 um | 673.06 x 269.46 um (2.50:1), 7.67 um, spine band 117.06 um | t9 |
 | Global-route overflow | 0 | slice 0; top 0 after its tree and its repairs (t15); t17's first global route 78 over the stage's 25% layer adjustment, all in the GCell column at the west edge beside the `cl2` and `cl3` pins, which the detailed route cleared | s10, t15, t17 |
-| Detailed-route markers | 0 | slice 0; top 0 after 31 iterations (t15), after each ECO round's route (t16) and after 33 iterations (t17); sign-off LVS passes at the top on t17, routing on t16 and DRC on t15, all three at the slice (s10) | s10, t15, t16, t17 |
-| Static IR drop, slice and top | 1.0% and 2.0% | slice 0.87% VDD, 0.75% VSS (sign-off); top 1.67% VDD, 1.61% VSS on t12, fed from the top's 62 M9 pin shapes of each supply; the sign-off check passes again on t15 | s10, t12, t15 |
+| Detailed-route markers | 0 | slice 0; top 0 after 33 iterations (t17) and after each ECO round's route (t17e: 19 and 9 iterations); sign-off DRC, LVS and routing pass at the top on t17e and at the slice (s10) | s10, t17, t17e |
+| Static IR drop, slice and top | 1.0% and 2.0% | slice 0.87% VDD, 0.75% VSS (sign-off); top 1.67% VDD, 1.61% VSS on t12, fed from the top's 62 M9 pin shapes of each supply; the sign-off check passes again on t15 and on t17e | s10, t12, t15, t17e |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | top 30 and 19 (current RTL), slice 27 and 19 | `signoff run --only mutants` |
-| Scan shift through every chain | every chain | slice 3 chains routed (s10), top 31 chains routed (46,141 flops, 0 failed chains) | `make scan-shift-slice scan-shift-top` on s10 and t15 |
+| Scan shift through every chain | every chain | slice 3 chains routed (s10), top 31 chains routed (46,141 flops, 0 failed chains) | `make scan-shift-slice scan-shift-top` on s10 and t17e |
 
 The plan's sizes were first estimates. The slice came to 4,567 flops and about 24,000 cells at 20 tracker entries, so it
 has three scan chains; its core is 156.06 x 68.04 um. The spine came to 9,558 flops and about 33,400 cells after synthesis.
@@ -168,6 +176,6 @@ comes first, because the top reads its views and GDS, and its levels check reads
 | Slice, placed (run s4) | `runs/xbar_slice_place.png` |
 | Slice, routed (run s10) | `runs/xbar_slice_route.png` |
 | Top, global-route congestion (run t3) | `runs/xbar_grt_congestion.png` |
-| Top, routed (run t17, final stage on the first route) | `runs/xbar_route.png` |
+| Top, routed (run t17e, after two ECO rounds) | `runs/xbar_route.png` |
 
 The table of runs is in `runs/README.rst`.
