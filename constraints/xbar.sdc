@@ -42,6 +42,15 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
+# The register files inside the slices have only a typical view, so a flat reading gives them
+# twice the usual derate, as the slice's own constraints do. Sessions that read the slices by
+# their views have no register file instance, so there it changes nothing.
+set register_files [get_lib_cells -quiet */fakeregfile_*]
+if {[llength $register_files]} {
+    set_timing_derate -early -cell_delay 0.90 $register_files
+    set_timing_derate -late -cell_delay 1.10 $register_files
+}
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival core_clk]
@@ -137,8 +146,8 @@ set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 # REGISTER PORT CROSSING
 # The request and the access fields (write, address, write data) are registered on reg_clk.
 # The request crosses through a two-stage synchronizer, and the fields are held while it is
-# high; the acknowledge crosses back the same way. The read data is held by the core until the
-# next request. The clocks have no fixed phase, so each direction is bounded to one core_clk
+# high; the acknowledge crosses back the same way. The read data is held by the core while its
+# acknowledge is high. The clocks have no fixed phase, so each direction is bounded to one core_clk
 # period.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # No hold relation between asynchronous clocks

@@ -77,13 +77,13 @@ reason = "the access fields as registered on reg_clk, held for as long as the re
 [[crossing]]
 scheme = "qualified"
 from = ["core_read_data"]
-reason = "held by the core from the access until the next request, and taken on reg_clk only when the synchronized acknowledge rises"
+reason = "loaded when the core performs the access and held while its acknowledge is high, through a core reset too, and taken on reg_clk only when rp_ack rises, which is after the synchronized acknowledge has risen during the request"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "reset pins, asserted asynchronously and released through a two-stage synchronizer in their own domain"
+reason = "reset pins, both edges synchronized in their own domain by a two-stage synchronizer, the core reset then through one registered copy per spine group and slice, and taken synchronously by every flop"
 
 [[crossing]]
 scheme = "other"

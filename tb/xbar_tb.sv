@@ -1557,6 +1557,8 @@ module xbar_tb;
     xbar_request second;
     logic [31:0] value;
     longint edges_before;
+    core_reset_across_access();
+    both_resets_across_access();
     reg_write(2, 32'h0000_9c63);
     reg_write(10, 5);
     reg_expect(2, 32'h0000_9c63);
@@ -1677,6 +1679,67 @@ module xbar_tb;
     drain(5000);
   endtask
 
+  // A core reset at each core cycle from the rise of rp_req, the core's acknowledge among them. The
+  // access must give one acknowledge with the value from before or after the reset, and the next
+  // access, raised once rp_ack is low, its own data.
+  task automatic core_reset_across_access();
+    logic [31:0] value;
+    bit ok;
+    for (int offset = 0; offset < 40; offset++) begin
+      reg_write(8, 7);
+      fork
+        register_access(0, 8, '0, value, ok);
+        begin
+          while (!rp_req) @(posedge core_clk);
+          repeat (offset) @(posedge core_clk);
+          pulse_core_reset(4 + offset % 6);
+        end
+      join
+      if (!ok) board.fail($sformatf("CREDIT_LIMIT0 read with a core reset %0d cycles into it did not complete", offset));
+      if (value != 32'd7 && value != 32'h10) begin
+        board.fail($sformatf("CREDIT_LIMIT0 read with a core reset %0d cycles into it gives %h", offset, value));
+      end
+      register_access(0, 0, '0, value, ok);
+      if (!ok || value != 32'h5842_0001) begin
+        board.fail($sformatf("ID read after a core reset %0d cycles into an access gives %h", offset, value));
+      end
+    end
+    reg_expect(8, 32'h10);
+  endtask
+
+  // Core and register resets overlapping an access
+  task automatic both_resets_across_access();
+    logic [31:0] value;
+    bit ok;
+    for (int core_offset = 0; core_offset < 24; core_offset += 3) begin
+      for (int reg_offset = 0; reg_offset < 3; reg_offset++) begin
+        reg_write(9, 5);
+        fork
+          register_access(0, 9, '0, value, ok);
+          begin
+            while (!rp_req) @(posedge core_clk);
+            repeat (core_offset) @(posedge core_clk);
+            pulse_core_reset(5);
+          end
+          begin
+            while (!rp_req) @(posedge reg_clk);
+            repeat (reg_offset) @(posedge reg_clk);
+            pulse_reg_reset(1 + (core_offset + reg_offset) % 2);
+          end
+        join
+        if (ok && value != 32'd5 && value != 32'h10) begin
+          board.fail($sformatf("CREDIT_LIMIT1 read across both resets (%0d, %0d) gives %h", core_offset, reg_offset,
+                               value));
+        end
+        register_access(0, 0, '0, value, ok);
+        if (!ok || value != 32'h5842_0001) begin
+          board.fail($sformatf("ID read after both resets (%0d, %0d) gives %h", core_offset, reg_offset, value));
+        end
+        reg_expect(9, 32'h10);
+      end
+    end
+  endtask
+
   // REGISTER RESET ALONE
 
   task automatic reg_reset_during_access(input bit write, input int address, input logic [31:0] data,
@@ -1704,12 +1767,41 @@ module xbar_tb;
     if (board.commands_at_targets == commands_before) board.fail("traffic stopped during the register reset");
   endtask
 
+  // A short register reset at each reg_clk cycle from the rise of rp_req. The next accesses must
+  // each give one acknowledge with their own data.
+  task automatic reg_reset_across_access();
+    logic [31:0] value;
+    bit ok;
+    for (int offset = 0; offset < 6; offset++) begin
+      for (int width = 1; width <= 3; width++) begin
+        fork
+          register_access(0, 13, '0, value, ok);
+          begin
+            while (!rp_req) @(posedge reg_clk);
+            repeat (offset) @(posedge reg_clk);
+            pulse_reg_reset(width);
+          end
+        join
+        if (ok && value != 32'd9) begin
+          board.fail($sformatf("CREDIT_LIMIT5 read with a register reset %0d cycles into it gives %h", offset, value));
+        end
+        register_access(0, 0, '0, value, ok);
+        if (!ok || value != 32'h5842_0001) begin
+          board.fail($sformatf("ID read after a %0d-cycle register reset %0d cycles into an access gives %h", width,
+                               offset, value));
+        end
+        reg_expect(13, 9);
+      end
+    end
+  endtask
+
   task automatic test_reg_reset();
     logic [31:0] value;
     longint commands_before;
     bit ok;
     reg_write(2, 32'h0000_4321);
     reg_write(13, 9);
+    reg_reset_across_access();
     traffic_on = 1;
     wait_cycles(300);
 

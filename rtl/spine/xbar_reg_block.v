@@ -29,6 +29,7 @@ module xbar_reg_block (
     wire        capture;
     wire        capture_clk;
     reg         taken;
+    wire        keep_access;
     reg         held_write;
     reg  [5:0]  held_addr;
     reg  [15:0] held_wdata;
@@ -111,12 +112,17 @@ module xbar_reg_block (
     end
 
     // HANDSHAKE AND UPDATE PULSES
-    // The pulses open the clock gates of the priority copy and the credit banks for the
-    // cycle after a write.
+    // An access already acknowledged keeps taken, acknowledge and its read data through a core
+    // reset until the synchronized request falls. Clearing them would cut the acknowledge that
+    // reg_clk samples to a pulse and perform the still raised request a second time.
+    // The pulses open the clock gates of the priority copy and the credit banks for the cycle
+    // after a write.
+    assign keep_access = acknowledge & request_synced;
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            taken <= 1'b0;
-            acknowledge <= 1'b0;
+            taken <= keep_access;
+            acknowledge <= keep_access;
             priority_update <= 1'b0;
             limit_update <= 8'd0;
         end
@@ -132,7 +138,7 @@ module xbar_reg_block (
 
     // CLOCK GATES
     assign settings_enable = ~rst_n | write_access;
-    assign read_enable = ~rst_n | perform;
+    assign read_enable = (~rst_n & ~keep_access) | perform;
 
     xbar_clock_gate u_settings_gate (
         .clk         (clk),
@@ -167,8 +173,9 @@ module xbar_reg_block (
     end
 
     // READ DATA
-    // Held from the access until the next one, so reg_clk can take it when the
-    // acknowledge arrives without a synchronizer.
+    // Held from the access until the next one, and through a core reset while the
+    // acknowledge is kept, so reg_clk can take it when the acknowledge arrives without a
+    // synchronizer.
     always @(posedge read_clk) begin
         if (!rst_n) begin
             read_data <= 32'd0;

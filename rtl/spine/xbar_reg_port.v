@@ -18,6 +18,8 @@ module xbar_reg_port (
 );
 
     wire acknowledge_synced;
+    reg  acknowledge_armed;
+    wire acknowledge_next;
     wire read_enable;
     wire read_clk;
 
@@ -27,14 +29,23 @@ module xbar_reg_port (
         .sync_out (acknowledge_synced)
     );
 
+    // ACKNOWLEDGE
+    // rp_ack rises only after the synchronized acknowledge has read low during the registered
+    // request. A register reset cuts the request short, and the core's acknowledge of the cut
+    // access can still be in the synchronizer when the next request is registered. The core
+    // lowers it within four core_clk cycles of the request falling, inside one reg_clk cycle.
+    assign acknowledge_next = acknowledge_synced & (rp_ack | (port_request & acknowledge_armed));
+
     always @(posedge clk) begin
         if (!rst_n) begin
             port_request <= 1'b0;
+            acknowledge_armed <= 1'b0;
             rp_ack <= 1'b0;
         end
         else begin
             port_request <= rp_req;
-            rp_ack <= acknowledge_synced;
+            acknowledge_armed <= port_request & (acknowledge_armed | ~acknowledge_synced);
+            rp_ack <= acknowledge_next;
         end
     end
 
@@ -57,9 +68,9 @@ module xbar_reg_port (
     end
 
     // READ DATA
-    // The core holds its read data from the access until the next request, so it is
-    // stable when the synchronized acknowledge rises and is taken without a synchronizer.
-    assign read_enable = ~rst_n | (acknowledge_synced ^ rp_ack);
+    // The core holds its read data for as long as its acknowledge is high, so it is stable
+    // when rp_ack rises and is taken without a synchronizer.
+    assign read_enable = ~rst_n | (acknowledge_next ^ rp_ack);
 
     xbar_clock_gate u_read_gate (
         .clk         (clk),
@@ -72,7 +83,7 @@ module xbar_reg_port (
         if (!rst_n) begin
             rp_rdata <= 32'd0;
         end
-        else if (acknowledge_synced) begin
+        else if (acknowledge_next) begin
             rp_rdata <= core_read_data;
         end
         else begin
