@@ -50,8 +50,8 @@ check, and on both levels' synthesized netlists in the gate-level check.
        drop ``tg<t>_rd_ready``
      - Medium
      - A write keeps its tracker entry, which holds the response, until the
-       completion leaves on the return stream. It releases its line when the
-       completion arrives
+       completion enters the return stream's output register or its skid. It
+       releases its line when the completion arrives
      - Bench ``backpressure``
    * - R5
      - A cluster's write to line A waits for its data while its later read to

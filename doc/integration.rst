@@ -28,7 +28,10 @@ buffer and the OR gate that adds the wake term, and through nothing else.
    * - ``core_rst_n``
      - 1
      - in
-     - Core reset, active low, already synchronized by the spine
+     - Core reset, active low, synchronized by the spine and held low for at
+       least two cycles, as the spine's copy always is. The slice's own flops
+       leave reset one edge after its ports, so ``bus_valid`` must be low at
+       the first edge at which ``core_rst_n`` is sampled high
    * - ``scan_en``
      - 1
      - in

@@ -40,8 +40,11 @@ after the pin falls, and released on the fourth rising edge after the pin
 rises. The internal register reset follows its pin on the third rising edge
 of ``reg_clk``. ``core_rst_n`` must be held low for at least
 four ``core_clk`` cycles and ``reg_rst_n`` for at least four ``reg_clk``
-cycles. In scan test (``test_mode`` high) the pin drives the internal reset
-directly.
+cycles. In scan test (``test_mode`` high) each pin bypasses its synchronizer
+and the copies. The spine's flops and the slices' port valids and readies
+then take the reset at the first edge that samples the pin, and the slices'
+other flops one edge later. The readies that are high outside reset are first
+sampled high at the second edge after the pin rises.
 
 Cluster ports
 -------------
@@ -321,6 +324,8 @@ rules:
   A write completion may arrive between two beats of one read.
 * A target returns the tag it was given, once for each command, and only
   after the command transfer.
+* A target sends a write's completion only after the write's last beat has
+  transferred on ``tg<t>_wr_``.
 * A target accepts write data in the order of its write commands, and
   ``tg<t>_wr_`` carries the beats of the oldest write command whose data is
   not yet sent.
@@ -419,7 +424,8 @@ The port uses a four-phase request and acknowledge on ``reg_clk``:
    master may start the next access once ``rp_ack`` is low.
 
 An access takes about four ``reg_clk`` cycles. ``rp_rdata`` is zero while
-``rp_ack`` is low.
+``rp_ack`` is low. Every request gets exactly one acknowledge, also when a
+reset of either domain comes in mid-access (see Resets of one domain).
 
 Resets of one domain
 --------------------
@@ -434,16 +440,24 @@ Resets of one domain
        buffers, credit counts, arbiter pointers and registers (priorities 0,
        limits 16). Every open transaction is dropped. While the internal core
        reset is asserted every ready and every valid at a cluster or target
-       port is low, and ``rp_ack`` stays low. The register domain keeps its
+       port is low, and ``rp_ack`` rises only for an access that the core
+       performed before the reset (next row). The register domain keeps its
        state
    * - Register access during core reset
-     - Not performed and not acknowledged while the core reset is asserted.
-       If ``rp_req`` is still high when it ends, the access is performed then,
-       on the reset register values, and acknowledged
+     - An access that the core performed before the internal reset was
+       asserted keeps its acknowledge and read data through the reset.
+       ``rp_ack`` rises, or stays high, with that access's data and falls
+       after ``rp_req`` falls, as without a reset. Any other access is not
+       performed and not acknowledged while the core reset is asserted. If
+       ``rp_req`` is still high when it ends, the access is performed then,
+       once, on the reset register values, and acknowledged
    * - ``reg_rst_n`` alone
      - The register port side returns to idle: ``rp_ack`` and ``rp_rdata``
        are low. Core registers and all traffic are unaffected. An access that
-       the core had already performed stays performed
+       the core had already performed stays performed. An access whose
+       request was registered before the reset is performed once if the core
+       is out of reset, and its acknowledge raises no ``rp_ack`` after the
+       reset
    * - Register access during register reset
      - Ignored. The master must raise ``rp_req`` again after the reset ends
    * - First cycle after core reset ends
@@ -452,8 +466,8 @@ Resets of one domain
        on the first rising edge after the internal reset is released, and a
        command transferred at that edge is served normally
    * - First cycle after register reset ends
-     - A request raised at the first ``reg_clk`` edge after the internal
-       register reset is released is served normally
+     - A request that ``reg_clk`` samples at the fourth edge after
+       ``reg_rst_n`` rises, or later, is served normally
 
 Where requests meet
 -------------------
@@ -474,8 +488,9 @@ Where requests meet
        conflicting one completes. A read picked after a held write to its
        line waits behind that write
    * - Held commands to one line
-     - They issue in the order of their first pick, reads next to each other
-       may issue together. A held command waits only for transactions picked
+     - They issue in the order of their first pick. Reads next to each other
+       in that order may reach the target together and in any order among
+       themselves. A held command waits only for transactions picked
        before it, so a write behind a stream of reads to its line waits for
        at most the reads already open when it was picked
    * - Several clusters to one target

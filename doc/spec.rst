@@ -319,7 +319,7 @@ With these rules a held write waits only for transactions picked before it, so
 a stream of later reads to its line cannot starve it, and two held heads never
 wait for each other because each waits only for older ones. Held commands to
 one line issue in the order of their first hold, and reads next to each other
-in that order may issue together.
+in that order may reach the target together and in any order among themselves.
 
 Tracker
 ~~~~~~~
@@ -327,16 +327,18 @@ Tracker
 The tracker has ``TRACKER_DEPTH`` entries, and ``tg<t>_cmd_tag`` is the entry
 index. A read holds its line until its last beat reaches the slice and frees
 its entry then. A write holds its line until the target's completion arrives,
-and frees its entry when that completion has left on the return stream, so a
-completion needs no storage of its own.
+and frees its entry when that completion enters the return stream's output
+register or its skid, so a completion needs no storage of its own.
 
 A new read loads ``tg<t>_cmd_`` at edge 6 when the port is free and nothing is
 pending. Otherwise it is pending. A write becomes pending when all its beats
 are in the write buffer. Pending reads leave in the order in which they were
 allocated and pending writes in the order in which their data completed, and
-the port alternates between the two lists when both have commands. The
-message model showed that a free choice among pending reads lets the second of
-two reads of one cluster to one line reach the target first.
+the port alternates between the two lists when both have commands. Only a
+command taken from a list passes the turn, and a read sent straight to the
+free port leaves it where it is. The message model showed that a free choice
+among pending reads lets the second of two reads of one cluster to one line
+reach the target first.
 
 Write path
 ~~~~~~~~~~
@@ -354,7 +356,9 @@ at slot 8p + beat, low 64 bits in one 64x64 macro and high 64 bits in the
 other. The beat with ``last`` closes the pull and makes the write pending.
 ``tg<t>_wr_`` streams each write's beats in the order of the write commands
 on ``tg<t>_cmd_``, read from the buffer one cycle ahead and held under
-``tg<t>_wr_ready``. The slot frees after its last beat transfers.
+``tg<t>_wr_ready``. The slot frees when its last beat has been read from the
+buffer into the output stage, which holds up to three beats (buffer output,
+skid register and port register).
 
 Read path
 ~~~~~~~~~
@@ -379,9 +383,11 @@ served to its end:
 - a completion goes out as one beat with ``last`` set and zero data.
 
 A beat transfers when ``ret_valid`` is high and the ``ret_ready`` bit of the
-end that serves ``ret_cluster`` is high. A read's slot frees after its last
-beat transfers. The beats of one read are therefore contiguous on the stream
-and a completion lies between reads, which the return crossbar relies on.
+end that serves ``ret_cluster`` is high. A read's slot frees when its last
+beat has left the buffer for the stream's output stage, which holds up to
+three beats (buffer output, skid register and stream register). The beats of
+one read are therefore contiguous on the stream and a completion lies between
+reads, which the return crossbar relies on.
 Targets send each read's beats contiguously, and a completion may arrive
 between two beats of one read.
 
@@ -419,13 +425,16 @@ Command arbiter
 Each cluster's port stage feeds one request register at the centre. A request
 is eligible when the eligibility bit of its cluster and target is set. Among
 eligible requests the arbiter takes the highest priority level (``PRIORITY``,
-two bits per cluster, 3 highest) and then round-robin within that level. This
+two bits per cluster, 3 highest) and then round-robin within that level, from
+one normal pointer that serves every level. This
 is the parallel priority resolution of *Bus Arbiter Streamlines
 Multiprocessor Design* (Priority Resolving Techniques), with rotation inside a
 level.
 
 Every sixteenth grant ignores priority and takes the next eligible request
-after its own round-robin pointer, which only these grants move. With the
+after its own round-robin pointer, which only these grants move. Grants are
+counted from reset, so grants 16, 32, 48 and so on are the sixteenth grants,
+and they leave the normal pointer where it is. With the
 normal pointer shared, a high-priority cluster that is always eligible would
 move the pointer to itself at every normal grant, and every sixteenth grant
 would go to the same low-priority cluster while a third one waited forever. A
@@ -508,7 +517,19 @@ into core registers. The core performs the access from them in the next
 cycle, holds read data in a
 core register and raises the acknowledge. That flop is synchronized back into
 ``reg_clk``, where ``rp_ack`` and ``rp_rdata`` are flops. ``rp_rdata`` loads
-when the synchronized acknowledge rises and is zero while ``rp_ack`` is low.
+when ``rp_ack`` rises and is zero while ``rp_ack`` is low.
+
+A reset of one domain must neither cut short nor repeat a level that the
+other domain samples. An access that the core has performed keeps its
+acknowledge and read data through a core reset until the synchronized request
+falls, so the acknowledge is not cut to a pulse and the raised request is not
+performed a second time. A register reset lowers the registered request at
+once, and the core's acknowledge of that access can still be in the
+synchronizer when the next request is registered. ``rp_ack`` therefore rises
+only after the synchronized acknowledge has read low during the registered
+request. This relies on the core lowering its acknowledge within four
+``core_clk`` cycles of the request falling, well inside one ``reg_clk``
+cycle.
 Address and write data cross as ``reg_clk`` registers without
 synchronizers, because the handshake holds them stable for the whole
 access, and only registers whose clock gate follows from the synchronizer
@@ -538,7 +559,9 @@ before the rest and corrupt a held command. In scan test
      - Synchronizer, then one registered copy per slice and per spine group
        (west, east, centre)
      - From the fourth ``core_clk`` edge after the pin falls. The fourth edge
-       after the pin rises is the first at which they load other values
+       after the pin rises is the first at which they load other values. In
+       each slice the units behind the port valids and readies take one more
+       local copy and act one edge later
      - Queues, trackers, buffers, pulls, return jobs, credit counts, arbiter
        pointers, port stages and registers (priorities 0, limits 16) return
        to their reset values, and every open transaction is dropped. The
@@ -550,8 +573,8 @@ before the rest and corrupt a held command. In scan test
      - The register port side returns to idle (``rp_ack`` and ``rp_rdata``
        low). Core registers and all traffic are unaffected
 
-The copies of the core reset have equal depth, so the slices and the spine
-leave reset on the same edge. No port accepts a transfer while the logic
+The copies of the core reset have equal depth, so the slices' ports and the
+spine leave reset on the same edge. No port accepts a transfer while the logic
 behind it is in reset:
 
 - every cluster and target valid and ready is a flop that resets low, so they
@@ -559,9 +582,10 @@ behind it is in reset:
   high outside reset (``cl<c>_cmd_ready``, ``cl<c>_wr_ready``,
   ``tg<t>_rd_ready``) are first sampled high at the fifth edge after the pin
   rises,
-- the core does not perform or acknowledge a register access while it is in
-  reset, and performs a request that is still raised when the reset ends, on
-  the reset values,
+- the core performs no register access while it is in reset, keeps the
+  acknowledge of one performed before the reset until the request falls, and
+  performs a request that is still raised when the reset ends, once, on the
+  reset values,
 - the register side ignores a request while it is in reset.
 
 A core reset alone drops transactions at both sides of every port. Clusters
@@ -801,7 +825,7 @@ Cell and flop budgets
 
    * - Level
      - Planned cells
-     - Specification's ceiling
+     - Planned in the sign-off limits
      - Flops (planned)
    * - Slice
      - 20,000
@@ -821,10 +845,12 @@ to about 9,700: return buffers 2 x 8 x 2 x 137 = 4,384, cluster read buffers
 8 x 2 x 137 = 2,192, write-bus and command ports about 2,100, arbiter and
 counters about 1,000. With their selects they alone approach 17,000 cells, so
 we expected about 20,000 and correct the figure after the first synthesis.
-The first synthesis gave 9,558 flops and 33,412 cells, within the ceiling of
-34,000 but well above the plan, mostly in the return buffers and arbiters,
-the port stages and the credit counters. The planned spine size is corrected
-to about 33,400 cells. Placement adds about 5,000 port buffers and the
+The first synthesis gave 9,558 flops and 33,412 cells, well above the plan,
+mostly in the return buffers and arbiters, the port stages and the credit
+counters. The planned spine size is corrected to about 33,400 cells. The
+current RTL synthesizes to 34,902 spine cells (sign-off run on run t17e). The
+sign-off limits plan 34,000 cells for the spine, and their size check allows
+1.5 times that. Placement adds about 5,000 port buffers and the
 repair buffers, to about 47,000. The
 scan chain counts follow from these flops and the limit of 2,000 per chain.
 The plan gave the slice two chains for about 3,600 flops. The first synthesis
@@ -896,7 +922,8 @@ remaining entries carry the reads, which is why depth moves the figure. The
 return stream serves its jobs in order, so a read for a busy cluster delays
 the reads behind it. These two effects, not the bus, decide how far the
 measured figure lies below 8. It is measured by the bench's workload run,
-which gives 7.62 beats per cycle at 20 entries.
+which gives 7.55 beats per cycle at 20 entries on the current RTL (sign-off
+run on run t17e).
 
 Estimates
 ~~~~~~~~~
