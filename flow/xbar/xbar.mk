@@ -335,20 +335,61 @@ $(TOP_ABSTRACT)/xbar.lef: $(TOP_ABSTRACT)/xbar_ss.lib
 # The per-corner kits are kept, so that the views are not written again
 .SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/kit_corner_$(corner)/macros/xbar_slice.lib)
 
-# The slice's hand-off SDC is its own, and the top's is its own; each
-# level's views read the SDC without set_driving_cell.
+# HAND-OFF CONSTRAINTS
+# One SDC per signed-off mode and level, which a timing tool reads alone:
+# the committed constraints as sign-off reads them, on the routed netlist
+# with its parasitics, written back by the timer. Each port delay then
+# names the register nearest the mean clock arrival at all three corners
+# as its reference pin. The top's file applies to the top netlist linked
+# with the slice netlist.
+HANDOFF_MODES := func shift
+HANDOFF_STA = env LEVEL=$(1) SIGNOFF_MODE=$(2) KIT_DIR=$(KIT) SDC_FILE=$(3) HANDOFF_SDC=$@ \
+	SLICE_NETLIST=$(SLICE)/6_final.v SLICE_SPEF=$(SLICE)/6_final.spef \
+	TOP_NETLIST=$(TOP)/6_final.v TOP_SPEF=$(TOP)/6_final.spef \
+	sta -no_init -no_splash -exit flow/lib/handoff_sdc.tcl
+
+$(SLICE)/handoff/xbar_slice_%.sdc: $(SLICE)/6_final.v $(SLICE)/6_final.spef $(SLICE_SDC) flow/lib/handoff_sdc.tcl
+	@mkdir -p $(dir $@)
+	$(call HANDOFF_STA,xbar_slice,$*,$(SLICE_SDC)) > $(SLICE)/handoff/xbar_slice_$*.log 2>&1 \
+		|| { tail -20 $(SLICE)/handoff/xbar_slice_$*.log; exit 1; }
+	grep '^handoff_sdc' $(SLICE)/handoff/xbar_slice_$*.log
+
+$(TOP)/handoff/xbar_%.sdc: $(TOP)/6_final.v $(TOP)/6_final.spef $(SLICE)/6_final.v $(SLICE)/6_final.spef \
+		$(TOP_SDC) flow/lib/handoff_sdc.tcl
+	@mkdir -p $(dir $@)
+	$(call HANDOFF_STA,xbar,$*,$(TOP_SDC)) > $(TOP)/handoff/xbar_$*.log 2>&1 \
+		|| { tail -20 $(TOP)/handoff/xbar_$*.log; exit 1; }
+	grep '^handoff_sdc' $(TOP)/handoff/xbar_$*.log
+
+# Each hand-off file is timed alone against the committed SDC in its mode
+# at every corner, after the case of a shift-mode reading held against the
+# func file, which must fail.
+HANDOFF_CHECK = env KIT_DIR=$(KIT) SDC_FILE=$(3) SLICE_NETLIST=$(SLICE)/6_final.v SLICE_SPEF=$(SLICE)/6_final.spef \
+	TOP_NETLIST=$(TOP)/6_final.v TOP_SPEF=$(TOP)/6_final.spef bash scripts/handoff_sdc_check.sh $(1) $(2) $(4) SS TT FF
+
+.PHONY: handoff-sdc-check
+handoff-sdc-check: handoff-sdc scripts/handoff_sdc_check.sh scripts/handoff_sdc_compare.tcl
+	! env KIT_DIR=$(KIT) SDC_FILE=$(SLICE_SDC) SLICE_NETLIST=$(SLICE)/6_final.v SLICE_SPEF=$(SLICE)/6_final.spef \
+		bash scripts/handoff_sdc_check.sh xbar_slice shift $(SLICE)/handoff/xbar_slice_func.sdc SS
+	$(foreach mode,$(HANDOFF_MODES),$(call HANDOFF_CHECK,xbar_slice,$(mode),$(SLICE_SDC),$(SLICE)/handoff/xbar_slice_$(mode).sdc) &&) true
+	$(foreach mode,$(HANDOFF_MODES),$(call HANDOFF_CHECK,xbar,$(mode),$(TOP_SDC),$(TOP)/handoff/xbar_$(mode).sdc) &&) true
+
+# Each level's views read the committed SDC without set_driving_cell
 define handoff_level
 	mkdir -p $(HANDOFF)/$(2)
 	cp $(1)/6_final.gds $(HANDOFF)/$(2)/$(2).gds
 	cp $(1)/6_final.v $(HANDOFF)/$(2)/$(2).v
 	cp $(1)/6_final.spef $(HANDOFF)/$(2)/$(2).spef
-	cp $(3) $(HANDOFF)/$(2)/$(2).sdc
-	cp $(4)/$(2).lef $(HANDOFF)/$(2)/$(2).lef
-	$(foreach corner,$(HANDOFF_CORNERS),cp $(4)/$(2)_$(corner).lib $(HANDOFF)/$(2)/$(2)_$(corner).lib;)
+	$(foreach mode,$(HANDOFF_MODES),cp $(1)/handoff/$(2)_$(mode).sdc $(HANDOFF)/$(2)/$(2)_$(mode).sdc;)
+	cp $(3)/$(2).lef $(HANDOFF)/$(2)/$(2).lef
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(3)/$(2)_$(corner).lib $(HANDOFF)/$(2)/$(2)_$(corner).lib;)
 endef
 
-handoff: $(SLICE)/6_final.gds $(SLICE_VIEWS) $(TOP)/6_final.gds $(TOP_ABSTRACT)/xbar.lef abstract-top
+.PHONY: handoff-sdc
+handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(SLICE)/handoff/xbar_slice_$(mode).sdc $(TOP)/handoff/xbar_$(mode).sdc)
+
+handoff: $(SLICE)/6_final.gds $(SLICE_VIEWS) $(TOP)/6_final.gds $(TOP_ABSTRACT)/xbar.lef abstract-top handoff-sdc
 	rm -rf $(HANDOFF)
-	$(call handoff_level,$(SLICE),xbar_slice,$(SLICE_SDC),$(SLICE)/abstract)
-	$(call handoff_level,$(TOP),xbar,$(TOP_SDC),$(TOP_ABSTRACT))
+	$(call handoff_level,$(SLICE),xbar_slice,$(SLICE)/abstract)
+	$(call handoff_level,$(TOP),xbar,$(TOP_ABSTRACT))
 	ls -l $(HANDOFF)/xbar_slice $(HANDOFF)/xbar
