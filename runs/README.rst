@@ -672,11 +672,21 @@ column give the tool's lines, the cause and the fix.
      - DRC and LVS pass
      - 71,909, 10,334.3
      - xbar_top_t17_eco.rst
+   * - t18
+     - Top, register port reset fix (2e9babf), t17e's flow, empty build folder on a new machine
+     - Global route
+     - -145.4
+     - -376.4
+     - -50.2 at FF
+     - 0
+     - not run
+     - 71,477, 10,309.8
+     - xbar_top_t18.rst
 
 Runs s1 to s3 used the RTL of their commit, s4, t3 and t4 the RTL of commit
 a4d14ad, and s5 to s10 the RTL of a14fcc7, which is
 the current slice RTL. Runs t5 to t8 used the spine RTL of e238e5d, and
-t9 that of 732f69f, and t10 to t12 that of 66d42c3, the current spine RTL. Placement is repeatable only at a fixed
+t9 that of 732f69f, and t10 to t12 that of 66d42c3, and t17 that of b3ec950. Placement is repeatable only at a fixed
 thread count, and s4 ran on 6 threads, s5, s6 and s7 on 8, s8 on 4 up to
 global route and 10 after, s10 on 6 up to placement and 8 after, t6 on 5,
 t7 and t8 on 6 up to global route and 7 for detailed routing, t9 on 6
@@ -688,7 +698,9 @@ session on 4 until it was stopped; t15 ran on 6 threads up to global
 route and 8 for detailed routing and the final stage; t16's ECO sessions,
 routes and final stages ran on 8 threads; t17 ran on 6 threads up to global
 route and 8 from the detailed route on; t17e's first ECO repair session
-ran on 4 threads, and its routes, its second round and its final stage on 8.
+ran on 4 threads, and its routes, its second round and its final stage on 8;
+t18 ran on 6 threads up to global route and 8 from the detailed route on.
+Run t18 uses the spine RTL of 2e9babf, the current one.
 
 Run t4 is a trial: its slice view is not one that the flow writes, so its
 figures stand only as the first measure of the top's tree.

@@ -25,8 +25,12 @@ and cause.
 
 Closed:
 - RTL of both levels at full size, the reference scoreboard and the twelve-run bench. `signoff run --only
-  lock,design,bench,coverage,mutants` passes at both levels, and the bench passes on both synthesized netlists from every
-  start (gate-level check).
+  lock,design,bench,coverage,mutants` passes at both levels on the current RTL (commit `2e9babf`), and the bench passed on
+  both synthesized netlists from every start (gate-level check) in the whole runs named below.
+- The register port gives exactly one acknowledge per request across a reset of either domain (commit `2e9babf`). The
+  bench pulses a core reset at each of 40 core cycles from the rise of `rp_req`, both resets together at 24 offset pairs,
+  and a register reset of 1 to 3 cycles at each of 6 `reg_clk` cycles, and checks the next access's own data; on the RTL
+  before that commit these runs fail (`core_reset` 40 errors, `reg_reset` 18).
 - Both protocol models (`make model`) finish without error, and the four-state reset check (`make reset-x`) passes.
 - The slice from synthesis to GDS at 1:2.3 and 51.1% utilization (run s10, flow of commit `0159b8c`, RTL of `a14fcc7`),
   with a buffer at every port, M5 straps of their own over the register files and 18 nm M3 write-bus pins: a clean
@@ -40,7 +44,16 @@ Closed:
   clock skew and insertion at three corners (53.0 and 301.8 ps at SS), and scan shift through its three chains.
 
 Open:
-- Top run t17e (`runs/xbar_top_t17_eco.rst`): run t17's first route (commit `b3ec950`, `runs/xbar_top_t17.rst`) through
+- **The top is not yet laid out on the current RTL.** Commit `2e9babf` changed the register block and register port of
+  the spine, so every top layout figure below (runs t17e and earlier) is of the RTL before it. Run t18
+  (`runs/xbar_top_t18.rst`) lays out the current RTL with t17e's flow from an empty build folder: the slice rebuilt first
+  gave run s10's figures and layout again, and its whole sign-off run on commit `378f57d` ends SIGNOFF PASS
+  (`runs/signoff_xbar_slice.txt`). The top reached global route with no overflow, setup -145.4 ps at SS and hold
+  -50.2 ps at FF on the global router's estimate of the clock trunk, which puts the east slices' clock pins 65 to 80 ps
+  after the west ones (the detailed router builds the trunk on M6 guides instead), and its detailed route was started.
+  Its ECO rounds, final stage, whole sign-off run, own checks (flat timing with the register files at the slice's
+  0.90/1.10 derate among them) and the top's hand-off SDCs wait for that route.
+- Top run t17e, RTL before `2e9babf` (`runs/xbar_top_t17_eco.rst`): run t17's first route (commit `b3ec950`, `runs/xbar_top_t17.rst`) through
   both ECO rounds, the second with a new step that takes padding buffers out of the routed clock tree on the extracted
   layout (commit `c500a6f`). Both ECO routes ended clean (19 and 9 iterations, about an hour each on 8 threads). The
   final stage reads setup -19.2 ps at SS on three inputs (timed from a reference register 46.6 ps after the flat mean,
@@ -93,8 +106,9 @@ same layout before its ECO rounds), run t16 (t15's
 route after two ECO rounds of commit `5811189`) or run t15 (t12's RTL, floorplan and tree, hold repaired at global route,
 routed clean; flow of `b813fbb`), and, where named, from run t12
 (flow of `5c15572`, routed without a hold repair) or t9 (the floorplan, unchanged since).
-Paths into the register files are estimates at every level, since their timing view is typical only. The bench, coverage
-and mutant figures are from the current RTL.
+The top's layout figures are of the spine RTL before commit `2e9babf` (see Status). Paths into the register files are
+estimates at every level, since their timing view is typical only. The bench, coverage and mutant figures are from the
+current RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -111,7 +125,7 @@ and mutant figures are from the current RTL.
 | SLVT instances | at most 25% | slice 3.80% routed (s10), top 1.98% routed (t17e) | `make slvt-slice slvt-top` |
 | Banned cells in synthesized, placed, tree and routed netlists | 0 | 0 at both levels at every stage; routed slice 0 of 197,179 (s10), routed top 0 of 2,579,243 (t17e, fill included) | `scripts/celllist.tcl report`, `make banned-routed` |
 | Slice cells (plan 20,000) | synthesized at most 1.5 times the 40,000 planned in the sign-off limits (size check) | 24,218 synthesized, 26,977 routed | s10 |
-| Spine cells (plan 17,000) | synthesized at most 1.5 times the 34,000 planned in the sign-off limits (size check) | 34,902 synthesized (t17e sign-off), 71,628 after global route with 15,181 hold buffers from the tree stage (t12), 72,072 with the hold repair at global route, routed (t15), 72,902 after two ECO rounds (t16), 71,646 routed on the split gate enable with no ECO round (t17), 71,909 after two ECO rounds (t17e) | t17e, t12, t15, t16, t17 |
+| Spine cells (plan 17,000) | synthesized at most 1.5 times the 34,000 planned in the sign-off limits (size check) | 34,902 synthesized (t17e sign-off; t18's synthesis of the current RTL has 34,907 instances in the cell list report), 71,628 after global route with 15,181 hold buffers from the tree stage (t12), 72,072 with the hold repair at global route, routed (t15), 72,902 after two ECO rounds (t16), 71,646 routed on the split gate enable with no ECO round (t17), 71,909 after two ECO rounds (t17e) | t17e, t12, t15, t16, t17 |
 | Tracker depth | 20 to 32 | 20 | doc/spec.rst, Tracker and buffers |
 | Slice utilization and aspect | 50%, about 1:2 (plan: up to 1:2.3 if the spine does not route) | 51.1% routed, 156.06 x 68.04 um core (height over width 0.444) | `make floorplan-routed-slice` on s10 |
 | Top aspect and plain channels | about 5:2, at most 10 um | 673.06 x 269.46 um (2.50:1), 7.67 um, spine band 117.06 um | t9 |
@@ -148,7 +162,8 @@ Other targets:
 | `make abstract-grt-slice` | the slice's views from its global-routed database, for the top's tree before the slice is routed |
 | `make place-top`, `make cts-top`, `make grt-top` | the top through placement, its tree, or global route |
 | `make route-top`, `make eco-top`, `make final-top gds-top` | the top's detailed route and fill, its two ECO rounds on the extracted layout (repair, then a route of the changed nets), and its final stage and GDS, which take the second round's layout; `TOP_FINAL_INPUT=5_4_eco` or `5_3_fill` takes the first round's or the first route's |
-| `make handoff` | each level's GDS, final netlist, SPEF, SDC, LEF and one Liberty per corner under `build/handoff` |
+| `make handoff` | each level's GDS, final netlist, SPEF, one SDC per signed-off mode (`func`, `shift`), LEF and one Liberty per corner under `build/handoff` |
+| `make handoff-sdc-check` | times each hand-off SDC alone against the committed SDC in its mode at SS, TT and FF, after a case that must fail |
 | `make signoff` | both levels from a clean checkout to GDS, both whole sign-off runs, every own check, one verdict a line |
 | `make signoff-checks` | the own checks alone on the routed databases as they stand |
 | `make model` | both rumur models (outside CI) |
