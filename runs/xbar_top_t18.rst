@@ -72,4 +72,22 @@ overflow, the detailed route was started on it.
 Detailed route
 --------------
 
-``make route-top TOP_THREADS=8 STAGE_TIMEOUT=5h``, started at 18:50.
+``make route-top TOP_THREADS=8 STAGE_TIMEOUT=5h`` was started at 18:50 on
+8 threads, at 26 GB resident. Its first iteration left 38,776 markers
+(t17: 37,207) after about 70 minutes and its second 11,979 (t17: 10,835)
+after about 60 more; the third was at 60% with 10,572 at 21:26. The
+iterations run slower than t17's, whose whole route of 33 iterations took
+8,772 s. The route had not ended when this record was written, so the ECO
+rounds, the final stage, the sign-off run and the own checks of t18 have
+not been run.
+
+Not run or unchecked
+--------------------
+
+- Detailed route to its end, both ECO rounds, final stage and GDS.
+- The whole top sign-off run with ``--record``, the own checks on the top
+  (flat timing with the register-file derate, clock check, banned cells,
+  SLVT share, idle power, scan shift). The four-state reset check reads
+  the RTL and passes on commit ``2e9babf``.
+- The top's hand-off SDCs and their check (``make handoff-sdc-check``);
+  the slice's pass (``flow/xbar/xbar.mk``, commit ``569962a``).
