@@ -682,6 +682,16 @@ column give the tool's lines, the cause and the fix.
      - not run
      - 71,477, 10,309.8
      - xbar_top_t18.rst
+   * - t18
+     - same
+     - Detailed route and fill, clean after 31 iterations
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 markers
+     - 71,477 before fill
+     - xbar_top_t18.rst
 
 Runs s1 to s3 used the RTL of their commit, s4, t3 and t4 the RTL of commit
 a4d14ad, and s5 to s10 the RTL of a14fcc7, which is

@@ -72,14 +72,15 @@ overflow, the detailed route was started on it.
 Detailed route
 --------------
 
-``make route-top TOP_THREADS=8 STAGE_TIMEOUT=5h`` was started at 18:50 on
-8 threads, at 26 GB resident. Its first iteration left 38,776 markers
-(t17: 37,207) after about 70 minutes and its second 11,979 (t17: 10,835)
-after about 60 more; the third was at 60% with 10,572 at 21:26. The
-iterations run slower than t17's, whose whole route of 33 iterations took
-8,772 s. The route had not ended when this record was written, so the ECO
-rounds, the final stage, the sign-off run and the own checks of t18 have
-not been run.
+``make route-top TOP_THREADS=8 STAGE_TIMEOUT=5h`` ended clean after 31
+iterations, 16,432 s wall on 8 threads (t17: 33 iterations, 8,772 s), 47.8 GB peak. Markers after each iteration::
+
+    38776 11979 10135 1557 480 246 135 88 76 76 60 49 48 48 12 10 10 10
+    10 7 7 2 2 2 2 2 2 2 2 2 0
+
+The fill stage took 31 s. The route ended after the session's landing, so
+the ECO rounds, the final stage, the sign-off run and the own checks of
+t18 have not been run.
 
 Not run or unchecked
 --------------------
