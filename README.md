@@ -52,7 +52,7 @@ Open:
   -50.2 ps at FF on the global router's estimate of the clock trunk, which puts the east slices' clock pins 65 to 80 ps
   after the west ones (the detailed router builds the trunk on M6 guides instead), and its detailed route ended clean after 31 iterations (16,432 s on 8 threads).
   Its ECO rounds, final stage, whole sign-off run, own checks (flat timing with the register files at the slice's
-  0.90/1.10 derate among them) and the top's hand-off SDCs wait for that route.
+  0.90/1.10 derate among them) and the top's hand-off SDCs are still to be run on it.
 - Top run t17e, RTL before `2e9babf` (`runs/xbar_top_t17_eco.rst`): run t17's first route (commit `b3ec950`, `runs/xbar_top_t17.rst`) through
   both ECO rounds, the second with a new step that takes padding buffers out of the routed clock tree on the extracted
   layout (commit `c500a6f`). Both ECO routes ended clean (19 and 9 iterations, about an hour each on 8 threads). The
