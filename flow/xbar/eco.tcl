@@ -284,6 +284,84 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
 }
 
+# SLEW ON THE WIRE
+# Run t18's first round left one input pin over the limit behind a driver
+# that is not slow: the long-wire buffer of input cl1_cmd_data[30]
+# (wire14996, BUFx12f, 17.4 ps at its output) drives 142 um of wire to one
+# AND2 input, which the final stage read at 326.3 ps at SS against the
+# 320 ps limit. The resizer judged that net on wire estimates, and a
+# stronger driver does not help where the wire's own resistance makes the
+# slew. Where a load pin reads over the target while its driver's output
+# is under it, a buffer goes halfway between the driver and those loads
+# and drives them, so that each half of the wire has a driver of its own.
+# ECO_WIRE_SLEW = 1 turns the step on; the second round sets it, since it
+# repairs the last routed layout before the final stage. Only standard
+# cells' pins are taken: the slices' input pins have no slew limit in
+# their views, and on t18's first-round route 2,222 of them read over
+# 300 ps (up to 997.5 ps, most on the write bus into slices 0, 3, 4 and
+# 7), which a buffer each would make a new route of the spine rather than
+# an ECO; they are left to the tree and global-route stages.
+set wire_slew [expr {[info exists ::env(ECO_WIRE_SLEW)] && $::env(ECO_WIRE_SLEW)}]
+set wire_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+if {$wire_buffer_master eq "NULL" || [llength [get_lib_cells -quiet BUFx12f_ASAP7_75t_R]] == 0} {
+    error "ECO: no BUFx12f_ASAP7_75t_R for the wire slew step"
+}
+set wire_nets [dict create]
+set input_pins {}
+if {$wire_slew} {
+    set input_pins [get_pins -of_objects [get_cells *] -filter "direction == input"]
+}
+foreach pin $input_pins {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $slew_target} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set driver_slew 0.0
+    foreach driver_pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == output"] {
+        set driver_slew [expr {max($driver_slew, [get_property $driver_pin slew_max])}]
+    }
+    if {$driver_slew > $slew_target} {
+        utl::report [format "ECO: wire slew %.1f ps at %s, left to its driver's %.1f ps" $slew [get_full_name $pin] $driver_slew]
+        continue
+    }
+    utl::report [format "ECO: wire slew %.1f ps at %s, %.1f ps at its driver" $slew [get_full_name $pin] $driver_slew]
+    dict lappend wire_nets [$net getName] $iterm
+}
+set wire_slew_count 0
+dict for {net_name slow_iterms} $wire_nets {
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        lassign [$driver getAvgXY] found driver_x driver_y
+    } else {
+        set bterm [lindex [$net getBTerms] 0]
+        set box [$bterm getBBox]
+        set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lassign [centroid $slow_iterms] load_x load_y
+    set name wire_slew_$wire_slew_count
+    set inst [odb::dbInst_create $block $wire_buffer_master $name]
+    set output [odb::dbNet_create $block net_$name]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    foreach iterm $slow_iterms {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    set x [expr {($driver_x + $load_x) / 2}]
+    set y [expr {($driver_y + $load_y) / 2}]
+    $inst setLocation [expr {int($x - [$wire_buffer_master getWidth] / 2)}] [expr {int($y - [$wire_buffer_master getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+    utl::report "ECO: wire buffer $name on $net_name drives [llength $slow_iterms] of its loads"
+    incr wire_slew_count
+}
+if {$wire_slew} {
+    utl::report "ECO: $wire_slew_count wire buffers"
+}
+
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
 sequential_and_clock_cells_to_lvt

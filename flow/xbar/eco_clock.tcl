@@ -62,17 +62,32 @@ proc eco_clock_padding {inst} {
         && ([string match delaybuf_* $name] || [string match clock_leaf_delay_* $name])}]
 }
 
-# The constraints' own derate lines, applied again after a measurement
+# The constraints' own derates, applied again after a measurement: each
+# whole command of the SDC that sets a derate (an if block around one
+# included), and the cell lists that such commands name, evaluated at the
+# global level as read_sdc does. The register-file derate of commit
+# 2e9babf stands in an if block on a list of cells, whose lines evaluated
+# one by one stopped run t18's second round on the unknown list.
 proc eco_clock_derates {} {
     set stream [open $::env(SDC_FILE)]
     set lines [split [read $stream] \n]
     close $stream
     set applied 0
+    set command ""
     foreach line $lines {
-        if {[regexp {^\s*set_timing_derate\s} $line]} {
-            eval $line
+        append command $line \n
+        if {![info complete $command]} continue
+        if {[regexp {^\s*set_timing_derate\s} $command]} {
+            uplevel #0 $command
             incr applied
+        } elseif {[regexp {^\s*set\s+\S+\s+\[get_lib_cells\s} $command]
+                  || ([regexp {^\s*if\s} $command] && [regexp {\mset_timing_derate\s} $command])} {
+            uplevel #0 $command
         }
+        set command ""
+    }
+    if {$command ne ""} {
+        error "eco_clock: $::env(SDC_FILE) ends inside a command"
     }
     if {!$applied} {
         error "eco_clock: no set_timing_derate in $::env(SDC_FILE)"

@@ -177,11 +177,14 @@ $(TOP)/5_3_fill.odb: $(TOP)/fill.sha
 # nets new guides (eco.tcl), and the last routes only those nets and fills
 # (eco_route.tcl). The ECO times the top with the routed slice's views.
 # The first round (5_4_eco) repairs the first route, the second (5_5_eco)
-# the first round's route, with the port budgets 10 ps tighter. Both route
-# every scan enable net again (eco_route.tcl): the second round's route
-# with only those within 20 um of its 20 changed cells (164 of 410) stopped
-# in its first iteration on the scan enable pin of u_port5.entry0[55],
-# which none of those nets reaches.
+# the first round's route, with the port budgets 10 ps tighter. The first
+# round routes every scan enable net again (eco_route.tcl). The second
+# routes again only those with a pin within 20 um of a changed cell: on
+# run t18 the first round's route, with all 413 of them, took 7,311 s on
+# 8 threads, against a few changed cells in the second round. A route
+# that stops on a pin without an access point, as t15's second round did
+# on the scan enable pin of u_port5.entry0[55] that none of its 164 nets
+# reached, is taken up by the next session with that pin's net.
 eco-top: $(TOP)/5_5_eco.odb
 ECO_ENV := env FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow DESIGN_DIR=flow/xbar \
 	KIT_DIR=$(FINAL_KIT) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) CORNERS="SS FF"
@@ -236,7 +239,7 @@ $$(TOP)/$(1).odb $$(TOP)/$(1)_route.odb: $$(TOP)/$(1)_route.sha
 	test -f $$(TOP)/$(1).odb
 endef
 $(eval $(call eco_round,5_4_eco,5_2_route,ECO_PORT_MARGIN=0,ECO_SCAN_ENABLE_RADIUS=all))
-$(eval $(call eco_round,5_5_eco,5_4_eco_route,ECO_PORT_MARGIN=10 ECO_CLOCK_LIMIT=$(ECO_CLOCK_LIMIT) ECO_CLOCK_FLOOR=$(ECO_CLOCK_FLOOR),ECO_SCAN_ENABLE_RADIUS=all))
+$(eval $(call eco_round,5_5_eco,5_4_eco_route,ECO_PORT_MARGIN=10 ECO_CLOCK_LIMIT=$(ECO_CLOCK_LIMIT) ECO_CLOCK_FLOOR=$(ECO_CLOCK_FLOOR) ECO_WIRE_SLEW=1,ECO_SCAN_ENABLE_RADIUS=20))
 
 # FINAL STAGE
 # The final timing reads the routed slice's views from their own kit.
