@@ -692,6 +692,26 @@ column give the tool's lines, the cause and the fix.
      - 0 markers
      - 71,477 before fill
      - xbar_top_t18.rst
+   * - t18
+     - same
+     - First ECO round, routed clean after 17 iterations; final stage on it (TOP_FINAL_INPUT=5_4_eco)
+     - +9.9 (sign-off +12.9)
+     - 0
+     - +2.7 at FF (sign-off +2.7)
+     - 0
+     - 0 markers; sign-off LVS passes, electrical fails on one pin (326.3 ps)
+     - 71,594, 10,319.1
+     - xbar_top_t18.rst
+   * - t18
+     - same, second ECO round (68438ea): wire slew buffers, clock trim
+     - Repair; route stopped unfinished
+     - +10.3 on the repair's estimates
+     - not timed
+     - +10.4 at FF on the repair's estimates
+     - 0
+     - not routed
+     - 71,597 before route
+     - xbar_top_t18.rst
 
 Runs s1 to s3 used the RTL of their commit, s4, t3 and t4 the RTL of commit
 a4d14ad, and s5 to s10 the RTL of a14fcc7, which is

@@ -78,17 +78,176 @@ iterations, 16,432 s wall on 8 threads (t17: 33 iterations, 8,772 s), 47.8 GB pe
     38776 11979 10135 1557 480 246 135 88 76 76 60 49 48 48 12 10 10 10
     10 7 7 2 2 2 2 2 2 2 2 2 0
 
-The fill stage took 31 s. The route ended after the session's landing, so
-the ECO rounds, the final stage, the sign-off run and the own checks of
-t18 have not been run.
+The fill stage took 31 s.
+
+ECO round one
+-------------
+
+``make build/xbar/5_4_eco.odb TOP_THREADS=8 STAGE_TIMEOUT=3h`` on the
+first route. On the extracted layout the tree is far closer than t17's
+first route was (flow's report, ps at SS)::
+
+    SS     spine        9559    521.7    588.9    561.1     67.2
+    SS     flat            -    509.4    588.9        -     79.5
+
+(t17's first route: 493.4 to 634.0 ps.) The repair, on 8 threads::
+
+    ECO: setup WNS before -13.6 ps at SS, hold WNS before -13.6 ps at FF
+    [INFO RSZ-0038] Inserted 23 buffers in 49 nets.
+    ECO: slew pass 1, 13 drivers over 300.0 ps, 12 given stronger cells
+    [INFO RSZ-0051] Resized 11 instances: 2 up, 0 up match, 0 down, 9 VT
+    [INFO RSZ-0032] Inserted 91 hold buffers.
+    ECO: 143 cells new, moved or resized; 313 nets to route again, 196 wires taken out
+    ECO: after repair, setup WNS 11.1 ps at SS, hold WNS 10.0 ps at FF
+
+Its route, with every scan enable net (413) routed again, ended clean in
+one session after 17 iterations, 7,311 s on 8 threads (t17: 3,648 s),
+36.0 GB peak::
+
+    6849 990 665 78 27 24 24 2 2 2 2 2 2 2 2 2 0
+
+Final stage on round one
+------------------------
+
+Since the second round's route would not have left time for a whole
+sign-off run in the session, the final stage was first run on round
+one's layout (``make final-top gds-top runs/xbar_route.png TOP_THREADS=8
+TOP_FINAL_INPUT=5_4_eco``, 410 s):
+
+- setup +9.9 ps at SS, hold +2.7 ps at FF (+30.1 ps at SS);
+- flat mean 23.3 ps before the reference register at SS, so the input
+  budgets were not tightened;
+- flat clock of the flow's report at SS 509.8 to 588.9 ps (79.1 ps);
+- 71,594 cells, 10,319.1 um2 of cells, 2.1% SLVT;
+- one pin over the 320 ps slew limit: ``_38512_/B``, 326.3 ps at SS, an
+  AND2 input 142 um from the long-wire buffer ``wire14996`` (BUFx12f) of
+  input ``cl1_cmd_data[30]``, whose own output reads 17.4 ps. The net
+  (33.6 fF of wire) was the same in round one's extraction; the
+  resizer, which judges nets on wire estimates, left it.
+
+Sign-off on round one
+---------------------
+
+``signoff run signoff/xbar.toml --record -j 6`` on that final layout,
+started at 02:26 with the ``xbar:record`` pending row removed. Among
+its results (``signoff_xbar_t18.txt``):
+
+- slack passes: setup and hold in ``func`` and ``shift`` at every
+  corner, timed with the routed slice's views;
+- electrical fails on the one pin above, in both modes at SS::
+
+    fail slew/func/SS: 1 pins over; worst _38512_/B 0.3263 ns (at most 0.32)
+
+Own checks on round one
+-----------------------
+
+Run beside the sign-off with ``OWN_THREADS=2``; each bad case failed
+first (flat setup -1,225.7 ps on the full-period case, SLVT 27.19% on the
+logic case):
+
+- banned cells: 0 of 2,579,556 instances in the routed top, 0 of 197,179
+  in the routed slice: pass;
+- SLVT share 2.07%: pass;
+- clock check, flat: skew 89.2 ps and insertion 601.1 ps at SS (the
+  latest register ``u_slice6/tg_rd_ready``, the earliest
+  ``cl1_rd_data[71]`` at 511.9 ps), 75.5 and 474.0 ps at TT, 68.2 and
+  400.8 ps at FF: skew passes at every corner, insertion misses at SS by
+  6.1 ps;
+- flat timing, with the register files at the slice's 0.90/1.10 derate:
+  ``func`` at SS setup -15.7 ps (six endpoints; the worst from
+  ``scan_in[22]`` into the scan input of slice 7's
+  ``u_queue.command_data[20]``, then ``u_port5.wbus_data[120]`` into
+  slice 4's write beat register at -10.9 ps), hold +19.9 ps; at FF setup
+  +209.9 ps and hold +2.7 ps; ``shift`` at SS setup +5,294.4 ps and hold
+  +49.6 ps: fails on ``func`` setup at SS;
+- idle power and scan shift were stopped before they ended, to be run on
+  the second round's layout.
+
+Slew at the slices' input pins
+------------------------------
+
+The second round's first try of its new wire slew step (below) read
+every input pin over 300 ps at SS on round one's extracted route, and
+found 2,225: three on standard cells, and 2,222 on the slices' input
+pins, up to 997.5 ps, nearly all in the four corner slices (566 on slice
+0, 529 on 3, 545 on 4, 510 on 7, 7 to 32 on the others), 1,907 of them
+on the write bus (``wbus_data``), 222 on the command bus (``bus_data``).
+Their drivers read 58 to 269 ps at their outputs, so the wire to the
+corner slices makes most of it. The slices' views carry no slew limit on
+their input pins, so neither the flow's electrical report nor sign-off's
+electrical check counts them, and the views time the slices' input
+buffers by their own tables at these slews. They are the likely cause
+of the flat timing check's write-bus misses (t17e: 601.5 ps at slice
+0's input buffer on its worst path); that has not been traced path by
+path. A buffer on each would be a new route of the spine rather than an
+ECO, so the step takes standard-cell pins only, and the slices' pins are
+left open for the tree and global-route stages.
+
+ECO round two
+-------------
+
+Commit ``68438ea``. The second round repairs round one's route with the
+port budgets 10 ps tighter, the clock trim and the new wire slew step,
+and routes again only the scan enable nets within 20 um of its changes.
+Its first try stopped in the clock trim, whose replay of the SDC's
+derate lines one by one failed on the register-file derate inside an if
+block (``can't read "register_files"``); the trim now replays whole
+commands. Round one was repaired again under each changed script; each
+time its repair database came out byte for byte the same, so its route
+was kept by its content stamp. Round two's repair::
+
+    ECO clock before: earliest 512.7 ps (u_slice4/core_clk), latest 598.4 ps (u_return_east.g_cluster[2].u_arbiter.mask[4]$_SDFFE_PN0P_/CLK), spread 85.6 ps at SS without derates
+    ECO clock: 3 padding buffers taken out
+    ECO clock trimmed: earliest 505.2 ps (cl1_rd_data[71]$_DFF_P_/CLK), latest 585.2 ps (u_slice6/core_clk), spread 80.0 ps at SS without derates
+    ECO: setup WNS before 5.8 ps at SS, hold WNS before 9.9 ps at FF
+    ECO: wire slew 326.3 ps at _38512_/B, 17.4 ps at its driver
+    ECO: wire slew 315.2 ps at output49001/A, 22.4 ps at its driver
+    ECO: wire slew 302.3 ps at output48972/A, 22.4 ps at its driver
+    ECO: 3 wire buffers
+    [INFO RSZ-0032] Inserted 2 hold buffers.
+    ECO: 7 cells new, moved or resized; 18 nets to route again, 12 wires taken out
+    ECO: after repair, setup WNS 10.3 ps at SS, hold WNS 10.4 ps at FF
+
+Its route, with 162 scan enable nets, started at 03:47 beside the
+sign-off run.
+
+Session 1 of the second round's route (``5_5_eco_route_1``) stopped after
+2,649 s, 60% into its first iteration, on a pin without an access point
+(``u_return_east.g_slice[0].u_buffer.entry0[60]$_DFF_P_/SE``, DRT-1231).
+Session 2 started on the repaired layout with that pin's net unrouted
+too and was stopped at 10% of its first iteration, so that the sign-off
+run, the own checks and a clean-clone CI rehearsal had the machine; its
+route, final stage, sign-off and own checks are still to be run. A
+``make handoff-sdc-check`` without ``TOP_FINAL_INPUT=5_4_eco`` started
+that route again through the final stage's default input, and was
+stopped before the final stage.
+
+Sign-off timing on round one
+----------------------------
+
+Worst slack in sign-off's own timing reports
+(``build/signoff/xbar/timing/MODE/CORNER``), ps:
+
+======  ========  ========  ========
+Mode    Corner    Setup     Hold
+======  ========  ========  ========
+func    SS        +12.9     +30.1
+func    TT        +153.5    +18.6
+func    FF        +216.1    +2.7
+shift   SS        +5,276.4  +30.1
+shift   TT        +5,403.5  +18.6
+shift   FF        +5,466.1  +2.7
+======  ========  ========  ========
 
 Not run or unchecked
 --------------------
 
-- Detailed route to its end, both ECO rounds, final stage and GDS.
-- The whole top sign-off run with ``--record``, the own checks on the top
-  (flat timing with the register-file derate, clock check, banned cells,
-  SLVT share, idle power, scan shift). The four-state reset check reads
-  the RTL and passes on commit ``2e9babf``.
-- The top's hand-off SDCs and their check (``make handoff-sdc-check``);
-  the slice's pass (``flow/xbar/xbar.mk``, commit ``569962a``).
+- The second ECO round's route, its final stage, sign-off and own
+  checks; idle power and scan shift on round one's layout were started
+  again after the route was stopped.
+- The whole sign-off run's DRC, IR drop, exceptions, clocks, constrained,
+  sdc, routing and record checks had not ended when this record was
+  written.
+- The slices' input pin slews above are not repaired, and the flat
+  timing misses on write-bus paths have not been traced to them path by
+  path.

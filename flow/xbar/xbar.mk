@@ -184,7 +184,11 @@ $(TOP)/5_3_fill.odb: $(TOP)/fill.sha
 # 8 threads, against a few changed cells in the second round. A route
 # that stops on a pin without an access point, as t15's second round did
 # on the scan enable pin of u_port5.entry0[55] that none of its 164 nets
-# reached, is taken up by the next session with that pin's net.
+# reached, is taken up by the next session with that pin's net. On t18
+# the second round's first session so stopped after 2,649 s, on the scan
+# enable pin of u_return_east.g_slice[0].u_buffer.entry0[60], and its
+# second was stopped unfinished: whether the radius saves time over
+# every net is not yet known.
 eco-top: $(TOP)/5_5_eco.odb
 ECO_ENV := env FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow DESIGN_DIR=flow/xbar \
 	KIT_DIR=$(FINAL_KIT) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) CORNERS="SS FF"
