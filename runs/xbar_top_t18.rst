@@ -160,8 +160,26 @@ logic case):
   slice 4's write beat register at -10.9 ps), hold +19.9 ps; at FF setup
   +209.9 ps and hold +2.7 ps; ``shift`` at SS setup +5,294.4 ps and hold
   +49.6 ps: fails on ``func`` setup at SS;
-- idle power and scan shift were stopped before they ended, to be run on
-  the second round's layout.
+- idle power, started again once the second round's route was stopped
+  (its bad case read 100.00% and 1.47% gated, and failed): 3.03% of full
+  load, 99.69% of flops gated in the idle stretch: pass;
+- scan shift was started after it.
+
+Hand-off SDCs of the top
+------------------------
+
+``make handoff-sdc-check TOP_FINAL_INPUT=5_4_eco`` (the input named so
+that the final stage is not rebuilt from the unfinished second round)
+wrote ``xbar_func.sdc`` and ``xbar_shift.sdc`` with the reference
+registers nearest the flat mean at all three corners
+(``u_return_east.g_slice[3].u_buffer.entry0[87]`` for ``core_clk`` in
+``func``). Timed alone against the committed SDC::
+
+    handoff_check: xbar func SS setup committed -15.70 hand-off -17.17
+    handoff_check: xbar func TT setup committed 135.26 hand-off 132.88
+
+The slice's files match within 0.1 ps; at the top one register does not
+stand for the flat mean at every corner.
 
 Slew at the slices' input pins
 ------------------------------
@@ -243,8 +261,7 @@ Not run or unchecked
 --------------------
 
 - The second ECO round's route, its final stage, sign-off and own
-  checks; idle power and scan shift on round one's layout were started
-  again after the route was stopped.
+  checks.
 - The whole sign-off run's DRC, IR drop, exceptions, clocks, constrained,
   sdc, routing and record checks had not ended when this record was
   written.

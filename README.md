@@ -64,16 +64,19 @@ Open:
   passes skew at every corner (89.2 ps at SS, 75.5 at TT, 68.2 at FF) and misses insertion at SS, 601.1 ps against
   595 ps, at slice 6's latest register. Flat timing, with the register files at the slice's 0.90/1.10 derate, fails
   `func` setup at SS by 15.7 ps on six endpoints (scan inputs into slice 7 and write-bus paths into slices 4 and 0);
-  `func` hold (+2.7 ps at FF, +19.9 ps at SS), `func` at FF and `shift` at both corners pass. Idle power and scan
-  shift were still running. The four-state reset check passes on the RTL.
+  `func` hold (+2.7 ps at FF, +19.9 ps at SS), `func` hold (+2.7 ps at FF, +19.9 ps at SS), `func` at FF and `shift` at both corners pass. Idle power passes
+  (3.03% of full load, 99.69% of flops gated); scan shift was still running. The four-state reset check passes on the RTL.
 - **Slew at the slices' input pins.** In the top's extraction of t18's first ECO round 2,222 of the slices' input pins
   read over 300 ps at SS, up to 997.5 ps, nearly all on the write and command buses into the corner slices 0, 3, 4
   and 7. The slices' views carry no slew limit on their input pins, so neither sign-off's electrical check nor the
   flow's report counts them. They are the likely cause of flat timing's write-bus misses (not traced path by path).
   A buffer on each would be a new route of the spine; this waits for a repair at the tree and global-route stages
   with a limit on the views' input pins.
-- The top's hand-off SDCs (`make handoff-sdc-check TOP_FINAL_INPUT=5_4_eco`) were being written and checked on t18's
-  final layout; the slice's pass (commit `569962a`).
+- The top's hand-off SDCs (`make handoff-sdc-check TOP_FINAL_INPUT=5_4_eco`) on t18's final layout: both are written,
+  and timed alone they read `func` setup 1.5 ps worse at SS (-17.17 against -15.70 ps) and 2.4 ps worse at TT (132.88
+  against 135.26 ps) than the committed SDC with sign-off's mean clock arrival, where the slice's files match within
+  0.1 ps (commit `569962a`): one reference register cannot stand for the top's flat mean at every corner. The check's
+  verdict had not come when this was written.
 - Run t17e, of the RTL before `2e9babf` (`runs/xbar_top_t17_eco.rst`, `runs/signoff_xbar_t17e.txt`): both ECO rounds
   routed clean; its whole sign-off run passed every check but `record` once its stale slack and electrical rows were
   removed (worst setup +14.7 ps at SS, hold +4.4 ps at FF); its clock check read 115.1 ps of skew and 604.6 ps of
@@ -105,8 +108,8 @@ The bench, coverage and mutant figures are from the current RTL.
 | Aggregate throughput, sustained workload | at least 6 beats per cycle | 7.55 | bench `workload` |
 | Read command latency, cluster to target port | at most 8 cycles | 6 | bench `latency` |
 | Read data latency, target port to cluster | at most 6 cycles | 4 | bench `latency` |
-| Idle standard-cell power | at most 15% of full load | 3.02% (TT, both levels routed and extracted) | `make idle-power` on s10 and t17e |
-| Flops behind clock gates in the idle stretch | at least 95% | 99.69% | `make idle-power` on s10 and t17e |
+| Idle standard-cell power | at most 15% of full load | 3.03% (TT, both levels routed and extracted; t17e 3.02%) | `make idle-power` on s10 and t18 |
+| Flops behind clock gates in the idle stretch | at least 95% | 99.69% | `make idle-power` on s10 and t18 |
 | Clock skew, slice, routed | at most 100 ps | 53.0 ps SS, 42.4 ps TT, 36.5 ps FF | `make clock-check-slice` on s10 |
 | Clock insertion, slice, routed | at most 595 ps | 301.8 ps SS, 224.3 ps TT, 180.9 ps FF | `make clock-check-slice` on s10 |
 | Clock skew and insertion, whole block | 100 ps, 595 ps | routed, flat: 89.2 and 601.1 ps at SS (insertion misses), 75.5 and 474.0 ps at TT, 68.2 and 400.8 ps at FF (t18, before the second ECO round's clock trim; t17e 115.1 and 604.6 ps at SS) | `make clock-check-top` on t18 |
