@@ -178,8 +178,14 @@ registers nearest the flat mean at all three corners
     handoff_check: xbar func SS setup committed -15.70 hand-off -17.17
     handoff_check: xbar func TT setup committed 135.26 hand-off 132.88
 
-The slice's files match within 0.1 ps; at the top one register does not
-stand for the flat mean at every corner.
+Hold and the negative totals other than setup at SS agree; setup differs
+by more than the 1 ps that the check allows, so it fails on ``func``
+(``make: *** [flow/xbar/xbar.mk:381: handoff-sdc-check] Error 1``). The
+slice's files match within 0.1 ps; at the top one register does not
+stand for the flat mean at every corner. The ``shift`` file, checked by
+``scripts/handoff_sdc_check.sh xbar shift build/xbar/handoff/xbar_shift.sdc
+SS TT FF`` after the make stopped, matches within 0.01 ps at all three
+corners (setup +5,294.4 ps at SS, hold +21.0 ps at FF).
 
 Slew at the slices' input pins
 ------------------------------

@@ -75,8 +75,8 @@ Open:
 - The top's hand-off SDCs (`make handoff-sdc-check TOP_FINAL_INPUT=5_4_eco`) on t18's final layout: both are written,
   and timed alone they read `func` setup 1.5 ps worse at SS (-17.17 against -15.70 ps) and 2.4 ps worse at TT (132.88
   against 135.26 ps) than the committed SDC with sign-off's mean clock arrival, where the slice's files match within
-  0.1 ps (commit `569962a`): one reference register cannot stand for the top's flat mean at every corner. The check's
-  verdict had not come when this was written.
+  0.1 ps (commit `569962a`): one reference register cannot stand for the top's flat mean at every corner, so `make handoff-sdc-check` fails on
+  it (1 ps allowed; hold agrees). The `shift` file matches within 0.01 ps at SS, TT and FF.
 - Run t17e, of the RTL before `2e9babf` (`runs/xbar_top_t17_eco.rst`, `runs/signoff_xbar_t17e.txt`): both ECO rounds
   routed clean; its whole sign-off run passed every check but `record` once its stale slack and electrical rows were
   removed (worst setup +14.7 ps at SS, hold +4.4 ps at FF); its clock check read 115.1 ps of skew and 604.6 ps of
