@@ -848,7 +848,7 @@ we expected about 20,000 and correct the figure after the first synthesis.
 The first synthesis gave 9,558 flops and 33,412 cells, well above the plan,
 mostly in the return buffers and arbiters, the port stages and the credit
 counters. The planned spine size is corrected to about 33,400 cells. The
-current RTL synthesizes to 34,902 spine cells (sign-off run on run t17e). The
+current RTL synthesizes to 34,937 spine cells (sign-off run on run t18). The
 sign-off limits plan 34,000 cells for the spine, and their size check allows
 1.5 times that. Placement adds about 5,000 port buffers and the
 repair buffers, to about 47,000. The

@@ -1,4 +1,24 @@
 name,figure,value
+xbar,bench_beats_per_cycle,7.55
+xbar,bench_idle_end_ns,8803.12
+xbar,bench_idle_start_ns,5803.12
+xbar,bench_load_end_ns,5083.12
+xbar,bench_load_start_ns,1333.12
+xbar,bench_read_cmd_latency_cycles,6
+xbar,bench_read_data_latency_cycles,4
+xbar,cell_area_um2,10319.1
+xbar,core_area_um2,179331
+xbar,die_area_um2,181362
+xbar,excepted_endpoints,19686
+xbar,exceptions,10
+xbar,hold_slack_ns,0.002718
+xbar,max_delays_ns,11.25
+xbar,period_ns,1.25
+xbar,power_mw,355.81
+xbar,setup_slack_ns,0.012881
+xbar,synth_cells,34937
+xbar,timed_endpoints,64511
+xbar,wire_length_um,2.53378e+06
 xbar_slice,bench_beats_per_cycle,7.55
 xbar_slice,bench_idle_end_ns,8803.12
 xbar_slice,bench_idle_start_ns,5803.12

@@ -138,6 +138,19 @@ its results (``signoff_xbar_t18.txt``):
 
     fail slew/func/SS: 1 pins over; worst _38512_/B 0.3263 ns (at most 0.32)
 
+- every other check passes: lock, size, structure, design, bench,
+  equivalence, coverage, the RTL proof, placement, gate-level
+  simulation, mutants, grid, macros, power (355.81 mW), crossings,
+  parasitics, corners, LVS, static IR drop, DRC, exceptions, clocks,
+  constrained, sdc, routing, levels and goals; the run wrote the top's
+  rows of ``runs/signoff.csv``, since there were none to compare::
+
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL xbar (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+  It ended at 06:51 (15,890 s, against 9,933 s for t17e's run without
+  a route beside it).
+
 Own checks on round one
 -----------------------
 
@@ -268,9 +281,6 @@ Not run or unchecked
 
 - The second ECO round's route, its final stage, sign-off and own
   checks.
-- The whole sign-off run's DRC, IR drop, exceptions, clocks, constrained,
-  sdc, routing and record checks had not ended when this record was
-  written.
 - The slices' input pin slews above are not repaired, and the flat
   timing misses on write-bus paths have not been traced to them path by
   path.

@@ -58,8 +58,10 @@ Open:
   design, bench, equivalence, coverage, the RTL proof, placement, gate-level simulation, mutants, grid, macros, power,
   crossings, parasitics, slack (setup and hold in `func` and `shift` at every corner, timed with the slice's views),
   corners and LVS. **Electrical fails** on one pin: `_38512_/B`, 326.3 ps at SS against 320 ps, an AND2 input 142 um
-  from a long-wire buffer whose own output reads 17.4 ps, now a pending row. The run's last checks (DRC, IR drop,
-  exceptions, clocks, constraints, routing and the record) had not ended when this was written.
+  from a long-wire buffer whose own output reads 17.4 ps, now a pending row. DRC, static IR drop, exceptions, clocks,
+  constrained, sdc, routing, levels and goals pass too, and the run wrote the top's rows of `runs/signoff.csv`
+  (figures: 34,937 synthesized cells, 355.81 mW, setup +12.9 ps, hold +2.7 ps). Its verdict line reads `SIGNOFF FAIL
+  xbar (not signed off): 28 passed; failed: electrical`.
 - Own checks on t18's final layout: banned cells (0 of 2,579,556) and SLVT share (2.07%) pass. The clock check
   passes skew at every corner (89.2 ps at SS, 75.5 at TT, 68.2 at FF) and misses insertion at SS, 601.1 ps against
   595 ps, at slice 6's latest register. Flat timing, with the register files at the slice's 0.90/1.10 derate, fails
@@ -96,7 +98,7 @@ Open:
 Slice figures come from run s10 (slice RTL of commit `a14fcc7`, flow of commit `0159b8c`, built again on `202f9c5`, on
 `017c9d7` and, on new machines, on `4caaa44` and for run t18) and its whole sign-off run. Top figures come from run t18
 (current RTL, commit `2e9babf`; t17e's flow to its first ECO round, whose layout the final stage took with
-`TOP_FINAL_INPUT=5_4_eco`) and its sign-off run of 2026-12-25, whose last checks had not ended when this was written;
+`TOP_FINAL_INPUT=5_4_eco`) and its whole sign-off run of 2026-12-25 (`runs/signoff_xbar_t18.txt`);
 where named, from run t17e (the RTL before `2e9babf`, `runs/xbar_top_t17_eco.rst`), t15, t12 or t9 (the floorplan,
 unchanged since). Paths into the register files are estimates at every level, since their timing view is typical only.
 The bench, coverage and mutant figures are from the current RTL.
@@ -116,13 +118,13 @@ The bench, coverage and mutant figures are from the current RTL.
 | SLVT instances | at most 25% | slice 3.80% routed (s10), top 2.07% routed (t18) | `make slvt-slice slvt-top` |
 | Banned cells in synthesized, placed, tree and routed netlists | 0 | 0 at both levels at every stage; routed slice 0 of 197,179 (s10), routed top 0 of 2,579,556 (t18, fill included) | `scripts/celllist.tcl report`, `make banned-routed` |
 | Slice cells (plan 20,000) | synthesized at most 1.5 times the 40,000 planned in the sign-off limits (size check) | 24,218 synthesized, 26,977 routed | s10 |
-| Spine cells (plan 17,000) | synthesized at most 1.5 times the 34,000 planned in the sign-off limits (size check) | 34,902 synthesized (t17e sign-off; t18's synthesis of the current RTL has 34,907 instances in the cell list report), 71,628 after global route with 15,181 hold buffers from the tree stage (t12), 72,072 with the hold repair at global route, routed (t15), 72,902 after two ECO rounds (t16), 71,646 routed on the split gate enable with no ECO round (t17), 71,909 after two ECO rounds (t17e), 71,594 after t18's first ECO round | t17e, t12, t15, t16, t17, t18 |
+| Spine cells (plan 17,000) | synthesized at most 1.5 times the 34,000 planned in the sign-off limits (size check) | 34,937 synthesized (t18 sign-off, current RTL; t17e 34,902), 71,628 after global route with 15,181 hold buffers from the tree stage (t12), 72,072 with the hold repair at global route, routed (t15), 72,902 after two ECO rounds (t16), 71,646 routed on the split gate enable with no ECO round (t17), 71,909 after two ECO rounds (t17e), 71,594 after t18's first ECO round | t17e, t12, t15, t16, t17, t18 |
 | Tracker depth | 20 to 32 | 20 | doc/spec.rst, Tracker and buffers |
 | Slice utilization and aspect | 50%, about 1:2 (plan: up to 1:2.3 if the spine does not route) | 51.1% routed, 156.06 x 68.04 um core (height over width 0.444) | `make floorplan-routed-slice` on s10 |
 | Top aspect and plain channels | about 5:2, at most 10 um | 673.06 x 269.46 um (2.50:1), 7.67 um, spine band 117.06 um | t9 |
 | Global-route overflow | 0 | slice 0; top 0 after its tree and its repairs (t15); t17's first global route 78 over the stage's 25% layer adjustment, all in the GCell column at the west edge beside the `cl2` and `cl3` pins, which the detailed route cleared | s10, t15, t17 |
-| Detailed-route markers | 0 | slice 0; top 0 after 31 iterations and after the first ECO round's route (17 iterations) on t18; sign-off LVS passes at the top on t18, DRC and routing on t17e, all three at the slice (s10) | s10, t18, t17e |
-| Static IR drop, slice and top | 1.0% and 2.0% | slice 0.87% VDD, 0.75% VSS (sign-off); top 1.67% VDD, 1.61% VSS on t12, fed from the top's 62 M9 pin shapes of each supply; the sign-off check passes again on t15 and on t17e | s10, t12, t15, t17e |
+| Detailed-route markers | 0 | slice 0; top 0 after 31 iterations and after the first ECO round's route (17 iterations) on t18; sign-off DRC, LVS and routing pass at the top on t18 and at the slice (s10) | s10, t18 |
+| Static IR drop, slice and top | 1.0% and 2.0% | slice 0.87% VDD, 0.75% VSS (sign-off); top 1.67% VDD, 1.61% VSS on t12, fed from the top's 62 M9 pin shapes of each supply; the sign-off check passes again on t15, t17e and t18 | s10, t12, t15, t17e, t18 |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | top 30 and 19 (current RTL), slice 27 and 19 | `signoff run --only mutants` |
 | Scan shift through every chain | every chain | slice 3 chains routed (s10), top 31 chains routed (46,141 flops, 0 failed chains) | `make scan-shift-slice scan-shift-top` on s10 and t17e |
