@@ -1,5 +1,5 @@
 Top run t18: the register port's reset fix, laid out again
-=========================================================
+==========================================================
 
 Run t18 lays out the RTL of commit ``2e9babf``, in which the register block
 keeps the handshake of an acknowledged access through a core reset and the
