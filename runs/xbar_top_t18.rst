@@ -176,7 +176,8 @@ logic case):
 - idle power, started again once the second round's route was stopped
   (its bad case read 100.00% and 1.47% gated, and failed): 3.03% of full
   load, 99.69% of flops gated in the idle stretch: pass;
-- scan shift was started after it.
+- scan shift, after it (its bad case, two crossed slice chains, failed
+  with 2 failed chains): 31 chains, 46,142 flops, none failed: pass.
 
 Hand-off SDCs of the top
 ------------------------

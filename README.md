@@ -67,7 +67,7 @@ Open:
   595 ps, at slice 6's latest register. Flat timing, with the register files at the slice's 0.90/1.10 derate, fails
   `func` setup at SS by 15.7 ps on six endpoints (scan inputs into slice 7 and write-bus paths into slices 4 and 0);
   `func` hold (+2.7 ps at FF, +19.9 ps at SS), `func` hold (+2.7 ps at FF, +19.9 ps at SS), `func` at FF and `shift` at both corners pass. Idle power passes
-  (3.03% of full load, 99.69% of flops gated); scan shift was still running. The four-state reset check passes on the RTL.
+  (3.03% of full load, 99.69% of flops gated), and so does scan shift through all 31 chains (46,142 flops). The four-state reset check passes on the RTL.
 - **Slew at the slices' input pins.** In the top's extraction of t18's first ECO round 2,222 of the slices' input pins
   read over 300 ps at SS, up to 997.5 ps, nearly all on the write and command buses into the corner slices 0, 3, 4
   and 7. The slices' views carry no slew limit on their input pins, so neither sign-off's electrical check nor the
@@ -127,7 +127,7 @@ The bench, coverage and mutant figures are from the current RTL.
 | Static IR drop, slice and top | 1.0% and 2.0% | slice 0.87% VDD, 0.75% VSS (sign-off); top 1.67% VDD, 1.61% VSS on t12, fed from the top's 62 M9 pin shapes of each supply; the sign-off check passes again on t15, t17e and t18 | s10, t12, t15, t17e, t18 |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | top 30 and 19 (current RTL), slice 27 and 19 | `signoff run --only mutants` |
-| Scan shift through every chain | every chain | slice 3 chains routed (s10), top 31 chains routed (46,141 flops, 0 failed chains) | `make scan-shift-slice scan-shift-top` on s10 and t17e |
+| Scan shift through every chain | every chain | slice 3 chains routed (s10), top 31 chains routed (46,142 flops, 0 failed chains) | `make scan-shift-slice scan-shift-top` on s10 and t18 |
 
 The plan's sizes were first estimates. The slice came to 4,567 flops and about 24,000 cells at 20 tracker entries, so it
 has three scan chains; its core is 156.06 x 68.04 um. The spine came to 9,558 flops and about 33,400 cells after synthesis.
