@@ -424,8 +424,9 @@ The port uses a four-phase request and acknowledge on ``reg_clk``:
    master may start the next access once ``rp_ack`` is low.
 
 An access takes about four ``reg_clk`` cycles. ``rp_rdata`` is zero while
-``rp_ack`` is low. Every request gets exactly one acknowledge, also when a
-reset of either domain comes in mid-access (see Resets of one domain).
+``rp_ack`` is low. A request gets at most one acknowledge: exactly one when
+a core reset comes in mid-access, and none when a register reset cuts it
+(see Resets of one domain).
 
 Resets of one domain
 --------------------

@@ -922,8 +922,8 @@ remaining entries carry the reads, which is why depth moves the figure. The
 return stream serves its jobs in order, so a read for a busy cluster delays
 the reads behind it. These two effects, not the bus, decide how far the
 measured figure lies below 8. It is measured by the bench's workload run,
-which gives 7.55 beats per cycle at 20 entries on the current RTL (sign-off
-run on run t17e).
+which gives 7.55 beats per cycle at 20 entries on the current RTL (whole top
+sign-off run on run t18).
 
 Estimates
 ~~~~~~~~~

@@ -27,10 +27,11 @@ Closed:
 - RTL of both levels at full size, the reference scoreboard and the twelve-run bench. `signoff run --only
   lock,design,bench,coverage,mutants` passes at both levels on the current RTL (commit `2e9babf`), and the bench passed on
   both synthesized netlists from every start (gate-level check) in the whole runs named below.
-- The register port gives exactly one acknowledge per request across a reset of either domain (commit `2e9babf`). The
-  bench pulses a core reset at each of 40 core cycles from the rise of `rp_req`, both resets together at 24 offset pairs,
-  and a register reset of 1 to 3 cycles at each of 6 `reg_clk` cycles, and checks the next access's own data; on the RTL
-  before that commit these runs fail (`core_reset` 40 errors, `reg_reset` 18).
+- The register port gives a request at most one acknowledge: exactly one across a core reset in mid-access, none when a
+  register reset cuts it (commit `2e9babf`). The bench pulses a core reset at each of 40 core cycles from the rise of
+  `rp_req`, both resets together at 24 offset pairs, and a register reset of 1 to 3 cycles at each of 6 `reg_clk`
+  cycles, and checks the next access's own data; on the RTL before that commit these runs fail (`core_reset` 40 errors,
+  `reg_reset` 18).
 - Both protocol models (`make model`) finish without error, and the four-state reset check (`make reset-x`) passes.
 - The slice from synthesis to GDS at 1:2.3 and 51.1% utilization (run s10, flow of commit `0159b8c`, RTL of `a14fcc7`),
   with a buffer at every port, M5 straps of their own over the register files and 18 nm M3 write-bus pins: a clean
@@ -66,7 +67,7 @@ Open:
   passes skew at every corner (89.2 ps at SS, 75.5 at TT, 68.2 at FF) and misses insertion at SS, 601.1 ps against
   595 ps, at slice 6's latest register. Flat timing, with the register files at the slice's 0.90/1.10 derate, fails
   `func` setup at SS by 15.7 ps on six endpoints (scan inputs into slice 7 and write-bus paths into slices 4 and 0);
-  `func` hold (+2.7 ps at FF, +19.9 ps at SS), `func` hold (+2.7 ps at FF, +19.9 ps at SS), `func` at FF and `shift` at both corners pass. Idle power passes
+  `func` hold (+2.7 ps at FF, +19.9 ps at SS), `func` at FF and `shift` at both corners pass. Idle power passes
   (3.03% of full load, 99.69% of flops gated), and so does scan shift through all 31 chains (46,142 flops). The four-state reset check passes on the RTL.
 - **Slew at the slices' input pins.** In the top's extraction of t18's first ECO round 2,222 of the slices' input pins
   read over 300 ps at SS, up to 997.5 ps, nearly all on the write and command buses into the corner slices 0, 3, 4
