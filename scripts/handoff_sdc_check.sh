@@ -8,8 +8,9 @@ shift 3
 
 # Each corner is timed twice, under the committed SDC in its mode and under
 # the hand-off file alone. The hand-off file names one reference register
-# for all corners, where a session of one corner takes the register nearest
-# that corner's mean, so up to 1 ps of difference is allowed.
+# for all corners, with its distance from the mean taken off the delays,
+# where a session of one corner takes the register nearest that corner's
+# mean, so up to 1 ps of difference is allowed.
 failed=0
 for corner in "$@"; do
     for read in committed "$handoff"; do

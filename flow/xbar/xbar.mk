@@ -345,28 +345,40 @@ $(TOP_ABSTRACT)/xbar.lef: $(TOP_ABSTRACT)/xbar_ss.lib
 # HAND-OFF CONSTRAINTS
 # One SDC per signed-off mode and level, which a timing tool reads alone:
 # the committed constraints as sign-off reads them, on the routed netlist
-# with its parasitics, written back by the timer. Each port delay then
-# names the register nearest the mean clock arrival at all three corners
-# as its reference pin. The top's file applies to the top netlist linked
-# with the slice netlist.
+# with its parasitics, written back by the timer. A session of each corner
+# alone first writes the register that sign-off's reading takes as that
+# corner's reference, and every register's clock arrival; each port delay
+# then names as its reference pin the register whose arrivals stand the
+# same distance from those references at all three corners most nearly,
+# less that distance (flow/lib/handoff_sdc.tcl). The top's file applies to
+# the top netlist linked with the slice netlist.
 HANDOFF_MODES := func shift
 HANDOFF_STA = env LEVEL=$(1) SIGNOFF_MODE=$(2) KIT_DIR=$(KIT) SDC_FILE=$(3) HANDOFF_SDC=$@ \
 	SLICE_NETLIST=$(SLICE)/6_final.v SLICE_SPEF=$(SLICE)/6_final.spef \
-	TOP_NETLIST=$(TOP)/6_final.v TOP_SPEF=$(TOP)/6_final.spef \
-	sta -no_init -no_splash -exit flow/lib/handoff_sdc.tcl
+	TOP_NETLIST=$(TOP)/6_final.v TOP_SPEF=$(TOP)/6_final.spef
+define handoff_sdc
+	@mkdir -p $(dir $@)
+	rm -f $@.SS.arrivals $@.TT.arrivals $@.FF.arrivals
+	for corner in SS TT FF; do \
+		$(call HANDOFF_STA,$(1),$(2),$(3)) HANDOFF_PHASE=measure CORNER=$$corner \
+			sta -no_init -no_splash -exit flow/lib/handoff_sdc.tcl > $(dir $@)$(1)_$(2)_$$corner.log 2>&1 & \
+	done; wait; \
+	failed=0; for corner in SS TT FF; do \
+		grep '^handoff_sdc' $(dir $@)$(1)_$(2)_$$corner.log; \
+		grep -q '^handoff_sdc: wrote' $(dir $@)$(1)_$(2)_$$corner.log || { tail -20 $(dir $@)$(1)_$(2)_$$corner.log; failed=1; }; \
+	done; test $$failed = 0
+	$(call HANDOFF_STA,$(1),$(2),$(3)) HANDOFF_PHASE=write \
+		sta -no_init -no_splash -exit flow/lib/handoff_sdc.tcl > $(dir $@)$(1)_$(2).log 2>&1 \
+		|| { tail -20 $(dir $@)$(1)_$(2).log; exit 1; }
+	grep '^handoff_sdc' $(dir $@)$(1)_$(2).log
+endef
 
 $(SLICE)/handoff/xbar_slice_%.sdc: $(SLICE)/6_final.v $(SLICE)/6_final.spef $(SLICE_SDC) flow/lib/handoff_sdc.tcl
-	@mkdir -p $(dir $@)
-	$(call HANDOFF_STA,xbar_slice,$*,$(SLICE_SDC)) > $(SLICE)/handoff/xbar_slice_$*.log 2>&1 \
-		|| { tail -20 $(SLICE)/handoff/xbar_slice_$*.log; exit 1; }
-	grep '^handoff_sdc' $(SLICE)/handoff/xbar_slice_$*.log
+	$(call handoff_sdc,xbar_slice,$*,$(SLICE_SDC))
 
 $(TOP)/handoff/xbar_%.sdc: $(TOP)/6_final.v $(TOP)/6_final.spef $(SLICE)/6_final.v $(SLICE)/6_final.spef \
 		$(TOP_SDC) flow/lib/handoff_sdc.tcl
-	@mkdir -p $(dir $@)
-	$(call HANDOFF_STA,xbar,$*,$(TOP_SDC)) > $(TOP)/handoff/xbar_$*.log 2>&1 \
-		|| { tail -20 $(TOP)/handoff/xbar_$*.log; exit 1; }
-	grep '^handoff_sdc' $(TOP)/handoff/xbar_$*.log
+	$(call handoff_sdc,xbar,$*,$(TOP_SDC))
 
 # Each hand-off file is timed alone against the committed SDC in its mode
 # at every corner, after the case of a shift-mode reading held against the
