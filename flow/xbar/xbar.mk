@@ -16,7 +16,7 @@ SLICE_ABSTRACT ?= $(SLICE)/abstract_grt
 SLICE_FINAL ?= $(SLICE)/abstract
 SLICE_GDS ?= $(SLICE)/6_final.gds
 
-.PHONY: synth-top floorplan-top place-top grt-place-top cts-top grt-top route-top eco-top final-top gds-top image-top
+.PHONY: synth-top floorplan-top place-top grt-place-top cts-top grt-top route-top eco-top eco-swap-top final-top gds-top image-top
 
 define top_timed
 	@mkdir -p $(TOP)/logs
@@ -245,12 +245,44 @@ endef
 $(eval $(call eco_round,5_4_eco,5_2_route,ECO_PORT_MARGIN=0,ECO_SCAN_ENABLE_RADIUS=all))
 $(eval $(call eco_round,5_5_eco,5_4_eco_route,ECO_PORT_MARGIN=10 ECO_CLOCK_LIMIT=$(ECO_CLOCK_LIMIT) ECO_CLOCK_FLOOR=$(ECO_CLOCK_FLOOR) ECO_WIRE_SLEW=1,ECO_SCAN_ENABLE_RADIUS=20))
 
+# THRESHOLD VOLTAGE SWAP
+# The second round's routed layout is extracted in a session of its own,
+# then the hold misses that its route left are mended by giving cells on
+# their data paths a slower flavor of the same footprint (eco_swap.tcl),
+# which needs no routing. On run t18 the second round's route left one
+# hold miss at FF (-1.4 ps in the final stage).
+eco-swap-top: $(TOP)/5_6_eco.odb
+SWAP_SCRIPTS := $(TOP_SDC) $(TOP_SETUP) flow/xbar/views.tcl flow/xbar/eco_extract.tcl flow/xbar/eco_swap.tcl \
+	flow/lib/load.tcl flow/lib/report.tcl flow/xbar/flat_mean.tcl \
+	$(FINAL_KIT)/macros/xbar_slice_ss.latency $(FINAL_KIT)/macros/xbar_slice_ff.latency
+
+$(TOP)/5_6_eco_extract.sha: FORCE $(TOP)/5_5_eco.odb $(FINAL_KIT)/macros/xbar_slice.lef
+	$(call content_stamp,$@,$(TOP)/5_5_eco.odb $(FINAL_KIT)/macros/xbar_slice.lib $(FINAL_KIT)/macros/xbar_slice_ff.lib \
+		$(TOP_SDC) $(TOP_SETUP) flow/xbar/views.tcl flow/xbar/eco_extract.tcl flow/lib/load.tcl flow/lib/report.tcl)
+
+$(TOP)/5_6_eco_before.spef: $(TOP)/5_6_eco_extract.sha
+	rm -f $@
+	$(call top_timed,5_6_eco_extract,$(TOP_THREADS),$(ECO_ENV) ECO_NAME=5_6_eco ECO_INPUT=5_5_eco $(OPENROAD) \
+		-no_init -no_splash -threads $(TOP_THREADS) -exit flow/xbar/eco_extract.tcl)
+	test -f $@
+
+$(TOP)/5_6_eco.sha: FORCE $(TOP)/5_6_eco_before.spef
+	$(call content_stamp,$@,$(TOP)/5_5_eco.odb $(TOP)/5_6_eco_before.spef $(FINAL_KIT)/macros/xbar_slice.lib \
+		$(FINAL_KIT)/macros/xbar_slice_ff.lib $(SWAP_SCRIPTS))
+
+$(TOP)/5_6_eco.odb: $(TOP)/5_6_eco.sha
+	rm -f $@
+	$(call top_timed,5_6_eco,$(TOP_THREADS),$(ECO_ENV) ECO_NAME=5_6_eco ECO_INPUT=5_5_eco $(OPENROAD) \
+		-no_init -no_splash -threads $(TOP_THREADS) -exit flow/xbar/eco_swap.tcl)
+	test -f $@
+
 # FINAL STAGE
 # The final timing reads the routed slice's views from their own kit.
-# The final stage takes the second ECO round's routed, filled layout; with
-# TOP_FINAL_INPUT = 5_4_eco it takes the first round's, and with 5_3_fill
-# the first route's.
-TOP_FINAL_INPUT ?= 5_5_eco
+# The final stage takes the threshold voltage swap on the second ECO
+# round's routed, filled layout; with TOP_FINAL_INPUT = 5_5_eco it takes
+# the second round's layout, with 5_4_eco the first round's, and with
+# 5_3_fill the first route's.
+TOP_FINAL_INPUT ?= 5_6_eco
 FINAL_ENV := env FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow DESIGN_DIR=flow/xbar \
 	KIT_DIR=$(FINAL_KIT) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) CORNERS="SS FF" FINAL_INPUT=$(TOP_FINAL_INPUT)
 
