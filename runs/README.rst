@@ -704,14 +704,34 @@ column give the tool's lines, the cause and the fix.
      - xbar_top_t18.rst
    * - t18
      - same, second ECO round (68438ea): wire slew buffers, clock trim
-     - Repair; route stopped unfinished
-     - +10.3 on the repair's estimates
-     - not timed
-     - +10.4 at FF on the repair's estimates
+     - Second round routed clean after 29 iterations; final stage on it
+     - +11.4
      - 0
-     - not routed
-     - 71,597 before route
+     - -1.4 at FF
+     - 0
+     - 0 markers; no electrical miss in the final report
+     - 71,597, 10,318.8
      - xbar_top_t18.rst
+   * - t18
+     - same, threshold voltage swap (50a03b5): four cells from LVT to RVT
+     - Swap on the second round's layout, no routing; final stage on it
+     - +11.4
+     - 0
+     - +3.1 at FF
+     - 0
+     - 0 markers (the second round's wires)
+     - 71,597
+     - xbar_top_t18.rst
+   * - t19
+     - Top, current RTL, slice views with a 200 ps input slew limit (b535947)
+     - Global route
+     - -137.6
+     - -210.2
+     - -11.8 at FF
+     - 0
+     - not run
+     - 76,605, 10,867.2
+     - xbar_top_t19.rst
 
 Runs s1 to s3 used the RTL of their commit, s4, t3 and t4 the RTL of commit
 a4d14ad, and s5 to s10 the RTL of a14fcc7, which is
@@ -729,8 +749,10 @@ route and 8 for detailed routing and the final stage; t16's ECO sessions,
 routes and final stages ran on 8 threads; t17 ran on 6 threads up to global
 route and 8 from the detailed route on; t17e's first ECO repair session
 ran on 4 threads, and its routes, its second round and its final stage on 8;
-t18 ran on 6 threads up to global route and 8 from the detailed route on.
-Run t18 uses the spine RTL of 2e9babf, the current one.
+t18 ran on 6 threads up to global route and 8 from the detailed route on,
+its threshold voltage swap on 4 and the final stage after it on 6; t19
+ran on 6 threads up to global route. Runs t18 and t19 use the spine RTL
+of 2e9babf, the current one.
 
 Run t4 is a trial: its slice view is not one that the flow writes, so its
 figures stand only as the first measure of the top's tree.

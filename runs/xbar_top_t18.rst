@@ -247,18 +247,156 @@ was kept by its content stamp. Round two's repair::
     ECO: after repair, setup WNS 10.3 ps at SS, hold WNS 10.4 ps at FF
 
 Its route, with 162 scan enable nets, started at 03:47 beside the
-sign-off run.
-
-Session 1 of the second round's route (``5_5_eco_route_1``) stopped after
+sign-off run. Session 1 of that try (``5_5_eco_route_1``) stopped after
 2,649 s, 60% into its first iteration, on a pin without an access point
-(``u_return_east.g_slice[0].u_buffer.entry0[60]$_DFF_P_/SE``, DRT-1231).
-Session 2 started on the repaired layout with that pin's net unrouted
-too and was stopped at 10% of its first iteration, so that the sign-off
-run, the own checks and a clean-clone CI rehearsal had the machine; its
-route, final stage, sign-off and own checks are still to be run. A
-``make handoff-sdc-check`` without ``TOP_FINAL_INPUT=5_4_eco`` started
-that route again through the final stage's default input, and was
-stopped before the final stage.
+(``u_return_east.g_slice[0].u_buffer.entry0[60]$_DFF_P_/SE``, DRT-1231);
+session 2 was stopped at 10% of its first iteration to free the machine
+for the sign-off run.
+
+The route was made again on the next day, alone but for lighter runs,
+with ``make build/xbar/5_5_eco.odb TOP_THREADS=8 STAGE_TIMEOUT=3h``.
+Its repair database was kept by its content stamp. Session 1 stopped
+after 2,401 s on the same pin; session 2, with that pin's net unrouted
+too, ended clean after 29 iterations (7,899 s; 2,378 markers after the
+first, 388 after the second, then between 0 and 9 from the fifth on).
+
+Final stage on round two
+------------------------
+
+``make final-top gds-top runs/xbar_route.png TOP_THREADS=8`` on commit
+``bc6a77a`` (its default input then, the second round's layout),
+508 s: setup +11.4 ps at SS, hold **-1.4 ps at FF**, 71,597 cells,
+10,318.8 um2, SLVT 2.1%, and no pin over a slew, capacitance or fanout
+limit in the electrical report (``_38512_/B`` is behind ``wire_slew_0``
+now). The hold miss is one scan path::
+
+    u_port5.entry0[29]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)     36.5   367.8
+    hold57245/Y (BUFx2_ASAP7_75t_R)                        22.6   390.4
+    u_port4.entry0[10]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)      1.6   392.0
+    ...                                                           -1.4 slack
+
+The second round's repair had read +10.4 ps at FF on its estimates;
+what moved this path by 11.8 ps in the route was not traced.
+
+Threshold voltage swap
+----------------------
+
+Commit ``50a03b5`` adds a stage (``5_6_eco``, ``flow/xbar/eco_swap.tcl``)
+that mends hold misses left by the last route without routing: a cell on
+the data path of each miss takes the slower flavor of its footprint
+(LVT to RVT, SLVT to LVT), the one with the most setup slack through its
+output, where that slack is at least 40 ps. The kit's LEFs of the
+flavors differ only in their threshold layers, and the requirements
+leave LVT and RVT free for flops. It extracts the layout in a session
+of its own (``eco_extract.tcl``), whose SPEF came out the same size as
+the final stage's (228,002,527 bytes). Two tries crashed inside
+``get_property`` on a path end, because a swap, and then a slack query,
+updated the timing graph under the paths found; the stage now reads
+every path before it asks for a slack or swaps. Run in a copy of the
+build folder (the sign-off run was reading the original), on 4 threads::
+
+    ECO swap: before, hold WNS -1.4 ps at FF, setup WNS 11.4 ps at SS
+    ECO swap: u_port5.entry0\[29\]$_DFF_P_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R (setup slack through it 920.3 ps), hold path to u_port4.entry0[10]$_DFF_P_/SI at -1.4 ps
+    ECO swap: u_port5.entry0\[33\]$_DFF_P_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R (setup slack through it 909.8 ps), hold path to u_port4.entry0[41]$_DFF_P_/SI at 0.4 ps
+    ECO swap: u_port5.entry1\[12\]$_DFF_P_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R (setup slack through it 909.5 ps), hold path to u_port4.entry0[14]$_DFF_P_/SI at 0.7 ps
+    ECO swap: input46993 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_R (setup slack through it 415.3 ps), hold path to u_port4.wbus_data[56]$_SDFF_PN0_/D at 1.2 ps
+    ECO swap: 4 cells swapped; after, hold WNS 3.1 ps at FF, setup WNS 11.4 ps at SS
+
+The final stage on it (``make final-top gds-top runs/xbar_route.png
+TOP_THREADS=6``, now the default input): setup +11.4 ps at SS, hold
++3.1 ps at FF, 71,597 cells, 0 banned of 2,579,572 instances, and an
+empty electrical report. ``runs/xbar_route.png`` is this layout.
+
+Sign-off on the swap's layout
+-----------------------------
+
+``signoff run signoff/xbar.toml --only slack,electrical --out
+build/signoff/xbar_swap -j 4`` on commit ``50a03b5`` in the copy of the
+build folder, 12:03 to 12:53 (``runs/signoff_xbar_t18_swap.txt``)::
+
+    FAIL  electrical   13 of 14 items passed, 2996 s
+            fail pending/slew/*: nothing fails under the pending row xbar:electrical:slew/*: remove the row
+    PASS  slack        30 of 30 items passed, 2998 s
+    figures: period_ns=1.25 setup_slack_ns=0.011382 hold_slack_ns=0.003128
+
+In both modes: setup +11.4 ps at SS, +136.3 ps at TT and +203.7 ps at
+FF in ``func`` (``shift`` +5,275.7 ps at SS); hold +32.0 ps at SS, +20.1
+ps at TT and +3.1 ps at FF. The pending row is removed.
+
+Own checks on the swap's layout
+-------------------------------
+
+In the copy of the build folder, ``make -k OWN_ROUTED=1 OWN_THREADS=2``
+with ``flat-timing``, then ``banned-routed slvt-top clock-check-top``,
+each after its bad case, which failed as it must:
+
+- banned cells 0 of 2,579,572 instances; SLVT share 2.07%: pass.
+- clock check, flat: skew **111.4 ps at SS** (earliest
+  ``cl1_rd_data[71]`` at 490.5 ps, latest ``u_slice6/tg_rd_ready`` at
+  601.9 ps), 92.1 ps at TT, 81.8 ps at FF; insertion **601.9 ps at SS**,
+  474.8 at TT, 401.5 at FF. Skew and insertion fail at SS. On the first
+  round's layout the earliest register read 511.9 ps and the skew
+  89.2 ps: the second round's clock trim took out three padding buffers
+  and so made the earliest earlier, while the latest stayed.
+- flat timing: ``func`` at SS setup **-12.9 ps** (TNS -30.9 ps) and
+  hold +19.9 ps; ``func`` at FF +205.2 and +3.1 ps; ``shift`` at SS
+  +5,274.5 and +49.6 ps, at FF +5,503.3 and +21.0 ps. The ``func``
+  misses at SS::
+
+      u_port5.wbus_data[120]$_SDFF_PN0_ -> u_slice4/u_write.beat_data[120]$_SDFF_PN0_ -12.9
+      scan_in[22] -> u_slice7/u_queue.command_data[20]$_SDFF_PN0_ -11.5
+      u_port6.wbus_data[61]$_SDFF_PN0_ -> u_slice0/u_write.beat_data[61]$_SDFF_PN0_ -3.9
+      scan_in[23] -> u_slice7/u_write.beat_data[12]$_SDFF_PN0_ -2.6
+      u_port6.wbus_data[54]$_SDFF_PN0_ -> u_slice0/u_write.beat_data[54]$_SDFF_PN0_ 0.0
+
+  The first one's path on the first round's layout enters slice 4 at
+  ``wbus_data[760]`` with 917.6 ps of slew, where the top's timing by
+  the views reads 931.4 ps of slew and +113.9 ps of slack
+  (``runs/xbar_top_t19.rst``).
+
+The flat reading reports 3,692 drivers without parasitics, against 748
+when the top is read with the slices' views (sessions on the first
+round's layout at SS, ``report_parasitic_annotation
+-report_unannotated``): 2,944 are the slices' ``clkload`` cells and 719
+the top's, whose outputs drive no net, 15 the unread ``rp_wdata``
+inputs, and 13 the top's long-wire buffers ``wire51453`` to
+``wire51491``, whose output nets have no load (``net51434``, driven by
+``wire51453``, appears once in the netlist and once in the SPEF). Where
+those 13 came from was not traced.
+
+Hand-off SDCs, per-corner references
+------------------------------------
+
+Commit ``1223d4a`` writes each hand-off SDC in two steps: a session of
+each corner alone, as sign-off's, writes the register that
+``at_mean_arrival`` takes there and every register's early and late
+clock arrival; a last session names the register whose early and late
+arrivals stand nearest the same distance from all three references and
+takes that distance off the ``-max`` and ``-min`` port delays. A try
+that matched the middle of early and late missed at FF by 2.3 ps, and
+one that took an output's ``-max`` delay from the early arrival by
+3.2 ps: a ``-max`` port delay, input or output, counts from the
+reference's late arrival (``scan_out[11]`` from ``credit_limit[8]`` at
+FF: 398.38 ps, that register's late arrival; its early one is
+346.94 ps). A session with the three corners loaded also took other
+references than the sessions of one corner (at FF for ``reg_clk``
+``u_reg_reset.rst_meta_n``, against ``port_wdata[8]`` alone).
+
+On the first round's layout (copies of its final netlist and SPEF),
+the top's ``func`` file names ``u_slice1/u_read.slot_count[0][0]``,
+within 0.94 ps of the three references, and timed alone::
+
+    handoff_check: xbar func SS setup committed -15.70 hand-off -16.21
+    handoff_check: xbar func SS setup_tns committed -37.30 hand-off -39.34
+    handoff_check: xbar func TT setup committed 135.26 hand-off 134.32
+    handoff_check: xbar func FF setup committed 209.85 hand-off 208.92
+
+Hold agrees at every corner; the TNS at SS, over the flat reading's
+failing endpoints, differs by more than the 1 ps allowed, so the file
+fails. ``make build/xbar_slice/handoff/xbar_slice_func.sdc
+build/xbar_slice/handoff/xbar_slice_shift.sdc`` and the check of both:
+the slice's ``func`` file within 0.07 ps (at TT) and its ``shift``
+file exactly, at SS, TT and FF.
 
 Sign-off timing on round one
 ----------------------------
