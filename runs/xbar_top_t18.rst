@@ -307,6 +307,28 @@ TOP_THREADS=6``, now the default input): setup +11.4 ps at SS, hold
 +3.1 ps at FF, 71,597 cells, 0 banned of 2,579,572 instances, and an
 empty electrical report. ``runs/xbar_route.png`` is this layout.
 
+Sign-off on round two
+---------------------
+
+``signoff run signoff/xbar.toml -j 6`` on commit ``bc6a77a`` from
+11:11, on the second round's final layout, beside the swap and the
+own checks (``runs/signoff_xbar_t18r2.txt``). By 14:01, when it was
+stopped so that the records could be committed within the session,
+lock, size, design, structure, bench, equivalence, coverage, the RTL
+proof, gate-level simulation, mutants, LVS (2,746 s), crossings,
+parasitics, corners, power, placement, grid, DRC (9,419 s) and macros
+(10,097 s) had passed, and::
+
+    FAIL  electrical   13 of 14 items passed, 5414 s
+            fail pending/slew/*: nothing fails under the pending row xbar:electrical:slew/*: remove the row
+    FAIL  slack        28 of 30 items passed, 5416 s
+            fail hold/func/FF: -0.001442 ns (at least 0), u_port5.entry0[29]$_DFF_P_/QN to u_port4.entry0[10]$_DFF_P_/SI; 1 of 29368 endpoints miss, by 0.001442 ns in all
+
+Static IR drop, exceptions, clocks, constrained, sdc, routing, levels
+and goals had not ended. The swap changes no wire, so DRC and LVS
+stand for its layout's metal; its GDS differs in the threshold layers
+of four cells, which no check of the swap's layout has read yet.
+
 Sign-off on the swap's layout
 -----------------------------
 
@@ -418,8 +440,12 @@ shift   FF        +5,466.1  +2.7
 Not run or unchecked
 --------------------
 
-- The second ECO round's route, its final stage, sign-off and own
-  checks.
-- The slices' input pin slews above are not repaired, and the flat
-  timing misses on write-bus paths have not been traced to them path by
-  path.
+- A whole sign-off run on the swap's layout, the flow's final layout;
+  the whole run on the second round's layout was stopped before static
+  IR drop, exceptions, clocks, constrained, sdc and routing ended.
+- Scan shift on the swap's layout (started, stopped unfinished).
+- The top's hand-off SDCs on the final layout.
+- The slices' input pin slews are not repaired on t18; t19 carries the
+  views' limit and is not routed. Only the worst flat write-bus path was
+  traced to the slew at its slice pin.
+- The 13 long-wire buffers without a load were not traced.

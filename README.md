@@ -9,7 +9,7 @@ for ordering, pulls write data into a 64-beat write buffer and holds returned re
 all. The spine holds the command arbiter with its credit counters, the write-pull arbiters, the write-bus broadcast, the
 return crossbar and the register block.
 
-![Routed top with its eight slices (run t18: the current RTL after its first ECO round, routed clean)](runs/xbar_route.png)
+![Routed top with its eight slices (run t18: the current RTL after its second ECO round, routed clean, and the threshold voltage swap)](runs/xbar_route.png)
 
 ![Routed slice (run s10)](runs/xbar_slice_route.png)
 
@@ -48,38 +48,55 @@ Open:
 - **Top run t18, on the current RTL** (`runs/xbar_top_t18.rst`): laid out with t17e's flow from an empty build folder
   on a new machine, on the slice rebuilt first (run s10's figures and layout again; its whole sign-off run on commit
   `378f57d` ends SIGNOFF PASS, `runs/signoff_xbar_slice.txt`). Global route without overflow; detailed route clean
-  after 31 iterations (16,432 s on 8 threads); the first ECO round routed clean after 17 iterations (7,311 s). The
-  final stage took the first round's layout (`make final-top gds-top TOP_FINAL_INPUT=5_4_eco`): setup +9.9 ps at SS,
-  hold +2.7 ps at FF, 71,594 cells, and one pin over the slew limit. The flow's own default, the second round, is not
-  finished: its repair (commit `68438ea`: a buffer halfway along that pin's wire, three padding buffers out of the
-  clock tree) is written, and its route stopped once on a pin without an access point and was then stopped
-  unfinished.
-- Whole sign-off run of the top on t18's final layout (`signoff run signoff/xbar.toml --record -j 6`, started 02:26 on
-  commit `ce798c9` with the `xbar:record` row removed, `runs/signoff_xbar_t18.txt`): passed lock, size, structure,
-  design, bench, equivalence, coverage, the RTL proof, placement, gate-level simulation, mutants, grid, macros, power,
-  crossings, parasitics, slack (setup and hold in `func` and `shift` at every corner, timed with the slice's views),
-  corners and LVS. **Electrical fails** on one pin: `_38512_/B`, 326.3 ps at SS against 320 ps, an AND2 input 142 um
-  from a long-wire buffer whose own output reads 17.4 ps, now a pending row. DRC, static IR drop, exceptions, clocks,
-  constrained, sdc, routing, levels and goals pass too, and the run wrote the top's rows of `runs/signoff.csv`
-  (figures: 34,937 synthesized cells, 355.81 mW, setup +12.9 ps, hold +2.7 ps). Its verdict line reads `SIGNOFF FAIL
-  xbar (not signed off): 28 passed; failed: electrical`.
-- Own checks on t18's final layout: banned cells (0 of 2,579,556) and SLVT share (2.07%) pass. The clock check
-  passes skew at every corner (89.2 ps at SS, 75.5 at TT, 68.2 at FF) and misses insertion at SS, 601.1 ps against
-  595 ps, at slice 6's latest register. Flat timing, with the register files at the slice's 0.90/1.10 derate, fails
-  `func` setup at SS by 15.7 ps on six endpoints (scan inputs into slice 7 and write-bus paths into slices 4 and 0);
-  `func` hold (+2.7 ps at FF, +19.9 ps at SS), `func` at FF and `shift` at both corners pass. Idle power passes
-  (3.03% of full load, 99.69% of flops gated), and so does scan shift through all 31 chains (46,142 flops). The four-state reset check passes on the RTL.
-- **Slew at the slices' input pins.** In the top's extraction of t18's first ECO round 2,222 of the slices' input pins
-  read over 300 ps at SS, up to 997.5 ps, nearly all on the write and command buses into the corner slices 0, 3, 4
-  and 7. The slices' views carry no slew limit on their input pins, so neither sign-off's electrical check nor the
-  flow's report counts them. They are the likely cause of flat timing's write-bus misses (not traced path by path).
-  A buffer on each would be a new route of the spine; this waits for a repair at the tree and global-route stages
-  with a limit on the views' input pins.
-- The top's hand-off SDCs (`make handoff-sdc-check TOP_FINAL_INPUT=5_4_eco`) on t18's final layout: both are written,
-  and timed alone they read `func` setup 1.5 ps worse at SS (-17.17 against -15.70 ps) and 2.4 ps worse at TT (132.88
-  against 135.26 ps) than the committed SDC with sign-off's mean clock arrival, where the slice's files match within
-  0.1 ps (commit `569962a`): one reference register cannot stand for the top's flat mean at every corner, so `make handoff-sdc-check` fails on
-  it (1 ps allowed; hold agrees). The `shift` file matches within 0.01 ps at SS, TT and FF.
+  after 31 iterations (16,432 s on 8 threads); the first ECO round routed clean after 17 iterations (7,311 s); the
+  second (commit `68438ea`: a buffer halfway along the wire to `_38512_/B`, three padding buffers out of the clock
+  tree, two hold buffers) clean after 29 iterations in its second route session (7,899 s), the first having stopped
+  on a pin without an access point. Its final stage: setup +11.4 ps at SS, hold **-1.4 ps at FF** on one scan path,
+  no pin over a slew limit. The threshold voltage swap (commit `50a03b5`), a stage with no routing, gave three
+  launching flops and one input buffer on the four worst hold paths the RVT flavor of their footprint: hold +3.1 ps at
+  FF, setup +11.4 ps at SS, 71,597 cells, and the final stage's electrical report is empty. This is the flow's
+  default final layout now, built in a copy of the build folder.
+- Whole sign-off run of the top on the second round's layout (`signoff run signoff/xbar.toml -j 6`, started 11:11 on
+  commit `bc6a77a`, `runs/signoff_xbar_t18r2.txt`), stopped at 14:01 before its last checks so that this state could be
+  committed: lock, size, design, structure, bench, equivalence, coverage, the RTL proof, gate-level simulation,
+  mutants, **LVS**, crossings, parasitics, corners, power, placement, grid, **DRC** and macros passed. Slack failed on hold at FF,
+  -1.4 ps in both modes on the scan path that the swap mends (1 of 29,368 endpoints), and electrical only on the pending
+  row `xbar:electrical:slew/*`, under which nothing failed. Static IR drop, exceptions, clocks, constrained, sdc,
+  routing, levels and goals did not finish.
+- Sign-off's slack and electrical checks alone on the swap's layout (`signoff run signoff/xbar.toml --only
+  slack,electrical`, on commit `50a03b5`, `runs/signoff_xbar_t18_swap.txt`): **slack passes** in both modes at every
+  corner (setup +11.4 ps at SS, hold +3.1 ps at FF, `shift` +5,275.7 ps at SS), and electrical's 13 items on the
+  layout pass; its one failure is the pending row `xbar:electrical:slew/*`, under which nothing fails any more, so
+  the row is removed.
+- The last whole sign-off run with figures recorded is that of the first round's layout (`runs/signoff_xbar_t18.txt`,
+  commit `ce798c9`): 28 checks passed, electrical failed on `_38512_/B` (326.3 ps against 320 ps), and the run wrote
+  the top's rows of `runs/signoff.csv` (34,937 synthesized cells, 355.81 mW, setup +12.9 ps, hold +2.7 ps).
+- Own checks on the swap's layout: banned cells (0 of 2,579,572) and SLVT share (2.07%) pass. The clock check **fails**
+  skew at SS, 111.4 ps against 100 ps (92.1 at TT, 81.8 at FF), and insertion at SS, 601.9 ps against 595 ps: the
+  second round's clock trim brought the earliest register 21.4 ps earlier and left the latest, slice 6's
+  `tg_rd_ready`, where it was (the first round's layout read 89.2 ps of skew). Flat timing, with the register files at
+  the slice's 0.90/1.10 derate, **fails** `func` setup at SS by 12.9 ps on five endpoints (write-bus paths into
+  slices 4 and 0, scan inputs into slice 7); `func` hold (+3.1 ps at FF, +19.9 ps at SS), `func` at FF and `shift`
+  at both corners pass. Idle power passes (3.01% of full load, 99.69% of flops gated). Scan shift on the final layout was started and did not finish before this commit; on the first
+  round's layout it passed through all 31 chains (46,142 flops). The four-state reset
+  check passes on the RTL.
+- **Slew at the slices' input pins.** In the top's extraction of t18's first ECO round 2,222 of the slices' input
+  pins read over 300 ps at SS, up to 997.5 ps, nearly all on the write bus into the corner slices 0, 3, 4 and 7. The
+  views of t18's flow carry no slew limit on their input pins and take their constraints at no input slew: on the
+  routed slice at SS, 200 ps of input slew makes its setup constraints 31 to 37 ps larger. Flat timing's worst path
+  enters slice 4 at `wbus_data[760]` with 917.6 ps of slew, where the slice's input buffer takes 121.1 ps and the
+  views read +113.9 ps of slack. Commit `b535947` writes the views with their setup constraints at 200 ps of input
+  slew, their hold constraints at none and a 200 ps limit on each data input. **Run t19** (`runs/xbar_top_t19.rst`),
+  the top on those views, has no slice input pin over 200 ps at global route (worst 158.7 ps, against 1,052.4 ps on
+  t18 at the same stage; no overflow; setup -137.6 ps and hold -11.8 ps before the route, 76,605 cells, 7% more than
+  t18). It is not routed.
+- The hand-off SDCs (commit `1223d4a`): each corner's reference register is found in a session of that corner alone,
+  as sign-off reads it, and the file names the register whose early and late arrivals stand nearest the same
+  distance from all three, with that distance taken off the `-max` and `-min` delays. The slice's files match the
+  committed SDC within 0.07 ps in both modes at SS, TT and FF. On t18's first ECO round the top's `func` file reads
+  setup within 0.51 ps at SS, 0.94 at TT and 0.93 at FF (before: 1.47, 2.38 and 1.07), but its setup TNS at SS over
+  the flat reading's failing endpoints comes to -39.34 ps against -37.30 ps, so `make handoff-sdc-check` still fails
+  on it (1 ps allowed). The top's files are not yet written on the final layout.
 - Run t17e, of the RTL before `2e9babf` (`runs/xbar_top_t17_eco.rst`, `runs/signoff_xbar_t17e.txt`): both ECO rounds
   routed clean; its whole sign-off run passed every check but `record` once its stale slack and electrical rows were
   removed (worst setup +14.7 ps at SS, hold +4.4 ps at FF); its clock check read 115.1 ps of skew and 604.6 ps of
@@ -98,33 +115,34 @@ Open:
 
 Slice figures come from run s10 (slice RTL of commit `a14fcc7`, flow of commit `0159b8c`, built again on `202f9c5`, on
 `017c9d7` and, on new machines, on `4caaa44` and for run t18) and its whole sign-off run. Top figures come from run t18
-(current RTL, commit `2e9babf`; t17e's flow to its first ECO round, whose layout the final stage took with
-`TOP_FINAL_INPUT=5_4_eco`) and its whole sign-off run of 2026-12-25 (`runs/signoff_xbar_t18.txt`);
+(current RTL, commit `2e9babf`), whose final layout is the threshold voltage swap of commit `50a03b5` on its second ECO
+round, with sign-off's slack and electrical checks on that layout (`runs/signoff_xbar_t18_swap.txt`) and the own checks;
+the recorded sign-off figures come from the whole run on its first round's layout (`runs/signoff_xbar_t18.txt`);
 where named, from run t17e (the RTL before `2e9babf`, `runs/xbar_top_t17_eco.rst`), t15, t12 or t9 (the floorplan,
 unchanged since). Paths into the register files are estimates at every level, since their timing view is typical only.
 The bench, coverage and mutant figures are from the current RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 40 ps setup uncertainty | 1.25 ns | slice +10.7 ps routed (sign-off, both modes); top routed +12.9 ps in `func` at SS (t18, sign-off's timing reports with the slice views; passes at every corner and in `shift`, +5,276.4 ps); flat over both levels -15.7 ps in `func` at SS, with the register files at 0.90/1.10, on scan inputs into slice 7 and write bus paths into slices 4 and 0, +5,294.4 ps in `shift` (t18; t17e -52.7 ps in `func` at the 5% derate) | s10, t18, `make flat-timing` |
-| Hold at FF, 8 ps uncertainty | 0 ps | slice +5.9 ps routed (sign-off); top routed +2.7 ps at FF (t18, sign-off's timing reports, both modes at every corner; +30.1 ps at SS); flat +2.7 ps at FF and +19.9 ps at SS in `func`, +21.0 ps at FF and +49.6 ps at SS in `shift` (t18) | s10, t18, `make flat-timing` |
+| Core clock at SS, 5% OCV, 40 ps setup uncertainty | 1.25 ns | slice +10.7 ps routed (sign-off, both modes); top routed +11.4 ps in `func` at SS (t18's final layout, sign-off's slack check with the slice views; passes at every corner and in `shift`, +5,275.7 ps); flat over both levels -12.9 ps in `func` at SS, with the register files at 0.90/1.10, on write-bus paths into slices 4 and 0 and scan inputs into slice 7, +5,274.5 ps in `shift` (t18's final layout; its first round's -15.7 ps, t17e's -52.7 ps at the 5% derate) | s10, t18, `make flat-timing` |
+| Hold at FF, 8 ps uncertainty | 0 ps | slice +5.9 ps routed (sign-off); top routed +3.1 ps at FF (t18's final layout, sign-off's slack check, both modes at every corner; +32.0 ps at SS); flat +3.1 ps at FF and +19.9 ps at SS in `func`, +21.0 ps at FF and +49.6 ps at SS in `shift` (t18's final layout) | s10, t18, `make flat-timing` |
 | Aggregate throughput, sustained workload | at least 6 beats per cycle | 7.55 | bench `workload` |
 | Read command latency, cluster to target port | at most 8 cycles | 6 | bench `latency` |
 | Read data latency, target port to cluster | at most 6 cycles | 4 | bench `latency` |
-| Idle standard-cell power | at most 15% of full load | 3.03% (TT, both levels routed and extracted; t17e 3.02%) | `make idle-power` on s10 and t18 |
+| Idle standard-cell power | at most 15% of full load | 3.01% (TT, both levels routed and extracted, t18's final layout; its first round 3.03%, t17e 3.02%) | `make idle-power` on s10 and t18 |
 | Flops behind clock gates in the idle stretch | at least 95% | 99.69% | `make idle-power` on s10 and t18 |
 | Clock skew, slice, routed | at most 100 ps | 53.0 ps SS, 42.4 ps TT, 36.5 ps FF | `make clock-check-slice` on s10 |
 | Clock insertion, slice, routed | at most 595 ps | 301.8 ps SS, 224.3 ps TT, 180.9 ps FF | `make clock-check-slice` on s10 |
-| Clock skew and insertion, whole block | 100 ps, 595 ps | routed, flat: 89.2 and 601.1 ps at SS (insertion misses), 75.5 and 474.0 ps at TT, 68.2 and 400.8 ps at FF (t18, before the second ECO round's clock trim; t17e 115.1 and 604.6 ps at SS) | `make clock-check-top` on t18 |
-| SLVT instances | at most 25% | slice 3.80% routed (s10), top 2.07% routed (t18) | `make slvt-slice slvt-top` |
-| Banned cells in synthesized, placed, tree and routed netlists | 0 | 0 at both levels at every stage; routed slice 0 of 197,179 (s10), routed top 0 of 2,579,556 (t18, fill included) | `scripts/celllist.tcl report`, `make banned-routed` |
+| Clock skew and insertion, whole block | 100 ps, 595 ps | routed, flat: 111.4 and 601.9 ps at SS (both miss), 92.1 and 474.8 ps at TT, 81.8 and 401.5 ps at FF (t18's final layout, after the second ECO round's clock trim; its first round's layout 89.2 and 601.1 ps at SS, t17e 115.1 and 604.6 ps) | `make clock-check-top` on t18 |
+| SLVT instances | at most 25% | slice 3.80% routed (s10), top 2.07% routed (t18's final layout) | `make slvt-slice slvt-top` |
+| Banned cells in synthesized, placed, tree and routed netlists | 0 | 0 at both levels at every stage; routed slice 0 of 197,179 (s10), routed top 0 of 2,579,572 (t18's final layout, fill included) | `scripts/celllist.tcl report`, `make banned-routed` |
 | Slice cells (plan 20,000) | synthesized at most 1.5 times the 40,000 planned in the sign-off limits (size check) | 24,218 synthesized, 26,977 routed | s10 |
-| Spine cells (plan 17,000) | synthesized at most 1.5 times the 34,000 planned in the sign-off limits (size check) | 34,937 synthesized (t18 sign-off, current RTL; t17e 34,902), 71,628 after global route with 15,181 hold buffers from the tree stage (t12), 72,072 with the hold repair at global route, routed (t15), 72,902 after two ECO rounds (t16), 71,646 routed on the split gate enable with no ECO round (t17), 71,909 after two ECO rounds (t17e), 71,594 after t18's first ECO round | t17e, t12, t15, t16, t17, t18 |
+| Spine cells (plan 17,000) | synthesized at most 1.5 times the 34,000 planned in the sign-off limits (size check) | 34,937 synthesized (t18 sign-off, current RTL; t17e 34,902), 71,628 after global route with 15,181 hold buffers from the tree stage (t12), 72,072 with the hold repair at global route, routed (t15), 72,902 after two ECO rounds (t16), 71,646 routed on the split gate enable with no ECO round (t17), 71,909 after two ECO rounds (t17e), 71,594 after t18's first ECO round, 71,597 after its second | t17e, t12, t15, t16, t17, t18 |
 | Tracker depth | 20 to 32 | 20 | doc/spec.rst, Tracker and buffers |
 | Slice utilization and aspect | 50%, about 1:2 (plan: up to 1:2.3 if the spine does not route) | 51.1% routed, 156.06 x 68.04 um core (height over width 0.444) | `make floorplan-routed-slice` on s10 |
 | Top aspect and plain channels | about 5:2, at most 10 um | 673.06 x 269.46 um (2.50:1), 7.67 um, spine band 117.06 um | t9 |
 | Global-route overflow | 0 | slice 0; top 0 after its tree and its repairs (t15); t17's first global route 78 over the stage's 25% layer adjustment, all in the GCell column at the west edge beside the `cl2` and `cl3` pins, which the detailed route cleared | s10, t15, t17 |
-| Detailed-route markers | 0 | slice 0; top 0 after 31 iterations and after the first ECO round's route (17 iterations) on t18; sign-off DRC, LVS and routing pass at the top on t18 and at the slice (s10) | s10, t18 |
+| Detailed-route markers | 0 | slice 0; top 0 after 31 iterations and after the first and second ECO rounds' routes (17 and 29 iterations) on t18; sign-off DRC, LVS and routing pass at the top on t18's first round, and DRC and LVS again on its second round's layout and at the slice (s10) | s10, t18 |
 | Static IR drop, slice and top | 1.0% and 2.0% | slice 0.87% VDD, 0.75% VSS (sign-off); top 1.67% VDD, 1.61% VSS on t12, fed from the top's 62 M9 pin shapes of each supply; the sign-off check passes again on t15, t17e and t18 | s10, t12, t15, t17e, t18 |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | top 30 and 19 (current RTL), slice 27 and 19 | `signoff run --only mutants` |
@@ -152,10 +170,10 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make place-slice`, `make grt-slice`, `make route-slice`, `make eco-slice`, `make gds-slice` | the slice through placement, global route, detailed route, ECO, or to GDS |
-| `make final-slice` | the slice's GDS, its LEF and one Liberty per corner (one corner a session), and its layout picture |
+| `make final-slice` | the slice's GDS, its LEF and one Liberty per corner (one corner a session; setup constraints at a 200 ps input slew, hold constraints at none, and 200 ps as each data input's slew limit), and its layout picture |
 | `make abstract-grt-slice` | the slice's views from its global-routed database, for the top's tree before the slice is routed |
 | `make place-top`, `make cts-top`, `make grt-top` | the top through placement, its tree, or global route |
-| `make route-top`, `make eco-top`, `make final-top gds-top` | the top's detailed route and fill, its two ECO rounds on the extracted layout (repair, then a route of the changed nets), and its final stage and GDS, which take the second round's layout; `TOP_FINAL_INPUT=5_4_eco` or `5_3_fill` takes the first round's or the first route's |
+| `make route-top`, `make eco-top`, `make eco-swap-top`, `make final-top gds-top` | the top's detailed route and fill, its two ECO rounds on the extracted layout (repair, then a route of the changed nets), the threshold voltage swap for hold on the second round's layout (no routing), and its final stage and GDS, which take the swap's layout; `TOP_FINAL_INPUT=5_5_eco`, `5_4_eco` or `5_3_fill` takes the second round's, the first round's or the first route's |
 | `make handoff` | each level's GDS, final netlist, SPEF, one SDC per signed-off mode (`func`, `shift`), LEF and one Liberty per corner under `build/handoff` |
 | `make handoff-sdc-check` | times each hand-off SDC alone against the committed SDC in its mode at SS, TT and FF, after a case that must fail |
 | `make signoff` | both levels from a clean checkout to GDS, both whole sign-off runs, every own check, one verdict a line |
@@ -185,6 +203,6 @@ comes first, because the top reads its views and GDS, and its levels check reads
 | Slice, placed (run s4) | `runs/xbar_slice_place.png` |
 | Slice, routed (run s10) | `runs/xbar_slice_route.png` |
 | Top, global-route congestion (run t3) | `runs/xbar_grt_congestion.png` |
-| Top, routed (run t18, after its first ECO round) | `runs/xbar_route.png` |
+| Top, routed (run t18's final layout: the second ECO round and the threshold voltage swap) | `runs/xbar_route.png` |
 
 The table of runs is in `runs/README.rst`.
