@@ -220,6 +220,20 @@ $(GRT_VIEWS)/xbar_slice_%.lib: $(SLICE)/5_1_grt.odb $(SLICE)/abstract.sdc $(SLIC
 
 $(GRT_VIEWS)/xbar_slice.lef: $(GRT_VIEWS)/xbar_slice_ss.lib
 
+# The routed slice's own clock tree at the slow corner for a set of slews
+# at its clock pin (flow/lib/clock_tree_table.tcl), which the top's clock
+# trim reads beside the views.
+SLICE_CLOCK_TREE := $(SLICE)/abstract/xbar_slice_ss.clock_tree
+
+$(SLICE)/clock_tree.sha: FORCE $(SLICE)/6_final.odb $(SLICE)/6_final.spef $(SLICE)/abstract.sdc
+	$(call content_stamp,$@,$(SLICE)/6_final.odb $(SLICE)/6_final.spef $(SLICE)/abstract.sdc $(SLICE_SETUP) \
+		flow/lib/load.tcl flow/lib/clock_tree_table.tcl)
+
+$(SLICE_CLOCK_TREE): $(SLICE)/clock_tree.sha
+	$(call timed,clock_tree_ss,1,$(SLICE_ENV) CORNER=SS SIGNOFF_MODE=func ABSTRACT_SDC=$(SLICE)/abstract.sdc \
+		$(OPENROAD) -no_init -no_splash -threads 1 -exit flow/lib/clock_tree_table.tcl)
+	test -f $@
+
 # FLOORPLAN AND SCAN TARGETS
 # The case first spoils the placed slice and must fail; the slice itself
 # must then pass.

@@ -59,17 +59,21 @@ foreach net [$block getNets] {
 # CLOCK TRIM
 # ECO_CLOCK_LIMIT and ECO_CLOCK_FLOOR (ps at SS, without derates):
 # padding buffers of the clock tree are taken out where registers below
-# them arrive later than the limit and none would fall below the floor
-# (eco_clock.tcl). It comes before the port budgets, which count from the
-# mean clock arrival, and after the routed layout is recorded, so that
-# the joined clock nets are routed again.
+# them arrive later than the limit and none would fall below the floor,
+# and delay buffers go in above subtrees that start below the floor and
+# end well under the limit (eco_clock.tcl). It comes before the port
+# budgets, which count from the mean clock arrival, and after the routed
+# layout is recorded, so that the changed clock nets are routed again.
+# Until then they have no wire parasitics, so the report after the trim
+# reads them early.
 set clock_trim [expr {[info exists ::env(ECO_CLOCK_LIMIT)] && [info exists ::env(ECO_CLOCK_FLOOR)]}]
 if {$clock_trim} {
     set trim_limit $::env(ECO_CLOCK_LIMIT)
     set trim_floor $::env(ECO_CLOCK_FLOOR)
     eco_clock_report before
     eco_clock_trim $trim_limit $trim_floor
-    eco_clock_report trimmed
+    eco_clock_raise $trim_floor $trim_limit
+    eco_clock_report "trimmed (changed nets without wire)"
 }
 
 # PORT MARGIN

@@ -17,8 +17,10 @@
 # taken out above it, is later than the limit, and its earliest register
 # would stay at or above the floor once its own delay (input to output
 # arrival) is taken out too. The one nearest the root goes first, so one
-# removal serves a whole subtree. Slices count with the arrival at their
-# clock pin plus their view's shortest and longest own tree.
+# removal serves a whole subtree. Registers count by their early arrival
+# for the floor and their late arrival for the limit, as the flat clock
+# check takes them, and slices with the arrival at their clock pin plus
+# their own tree at the slew that the pin sees.
 #
 # Padding buffers are the tree builder's (delaybuf_*) and the tree stage's
 # leaf balance (clock_leaf_delay_*); no other clock buffer is touched.
@@ -100,9 +102,63 @@ proc eco_clock_arrival {iterm} {
     return [get_property $pin arrival_max_rise]
 }
 
-# {sinks leaves}: sinks is a dict of register clock pin name -> arrival;
-# leaves a dict of driving instance name -> {low high} of the registers
-# it drives directly, slices' registers included.
+# SLICES AT THEIR PIN SLEW
+# A slice's own tree from its clock pin, earliest and latest register, at
+# the slew that its pin sees, interpolated in the routed slice's table
+# (flow/lib/clock_tree_table.tcl; linear past its last slew). The views'
+# clock tree paths are taken with an ideal edge at the pin. On run t18's
+# final layout they put slice 6's latest register at 583.0 ps, where the
+# flat clock check read 601.9 ps with 59 ps of slew at the slice's first
+# clock buffer; the table reads 307.2 ps of own tree at 60 ps against the
+# view's 291.0 ps (runs/xbar_top_t18.rst).
+proc eco_clock_tree_table {} {
+    if {[info exists ::eco_clock_tree_rows]} {
+        return $::eco_clock_tree_rows
+    }
+    if {![info exists ::env(SLICE_CLOCK_TREE)] || ![file exists $::env(SLICE_CLOCK_TREE)]} {
+        error "eco_clock: no slice clock tree table (SLICE_CLOCK_TREE)"
+    }
+    set channel [open $::env(SLICE_CLOCK_TREE) r]
+    set rows {}
+    foreach line [split [read $channel] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        if {[llength $line] != 3 || ![string is double -strict [lindex $line 0]]
+            || ![string is double -strict [lindex $line 1]] || ![string is double -strict [lindex $line 2]]} {
+            close $channel
+            error "eco_clock: unreadable line in $::env(SLICE_CLOCK_TREE): $line"
+        }
+        lappend rows $line
+    }
+    close $channel
+    if {[llength $rows] < 2} {
+        error "eco_clock: fewer than two slews in $::env(SLICE_CLOCK_TREE)"
+    }
+    set ::eco_clock_tree_rows [lsort -real -index 0 $rows]
+    return $::eco_clock_tree_rows
+}
+
+# {min max} of the slice's own tree (ps) at a pin slew (ps)
+proc eco_clock_slice_tree {slew} {
+    set rows [eco_clock_tree_table]
+    set index 0
+    while {$index < [llength $rows] - 2 && $slew > [lindex $rows [expr {$index + 1}] 0]} {
+        incr index
+    }
+    lassign [lindex $rows $index] s0 low0 high0
+    lassign [lindex $rows [expr {$index + 1}]] s1 low1 high1
+    set share [expr {($slew - $s0) / double($s1 - $s0)}]
+    if {$share < 0.0} {
+        set share 0.0
+    }
+    return [list [expr {$low0 + $share * ($low1 - $low0)}] [expr {$high0 + $share * ($high1 - $high0)}]]
+}
+
+# {sinks leaves}: sinks is a dict of register clock pin name -> {low high},
+# the early and the late arrival, as the flat clock check takes them
+# (scripts/clock_check.tcl: earliest by early arrival, latest by late
+# arrival); leaves a dict of driving instance name -> {low high} of the
+# registers it drives directly, slices' registers included.
 proc eco_clock_measure {} {
     set block [ord::get_db_block]
     set sinks [dict create]
@@ -113,17 +169,17 @@ proc eco_clock_measure {} {
         if {[string match ICG* $ref]} continue
         set iterm [sta::sta_to_db_pin $pin]
         set inst [$iterm getInst]
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival eq "" || abs($arrival) > 1e6} {
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {$early eq "" || $late eq "" || abs($early) > 1e6 || abs($late) > 1e6} {
             error "eco_clock: no clock arrival at [get_full_name $pin]"
         }
         if {[[$inst getMaster] isBlock] && [string match xbar_slice* [[$inst getMaster] getName]]} {
-            set insertion [slice_insertion SS]
-            set low [expr {$arrival + [dict get $insertion min]}]
-            set high [expr {$arrival + [dict get $insertion max]}]
+            set low [expr {$early + [lindex [eco_clock_slice_tree [get_property $pin slew_min_rise]] 0]}]
+            set high [expr {$late + [lindex [eco_clock_slice_tree [get_property $pin slew_max_rise]] 1]}]
         } else {
-            set low $arrival
-            set high $arrival
+            set low $early
+            set high $late
         }
         dict set sinks [get_full_name $pin] [list $low $high]
         set driver [[$iterm getNet] getFirstOutput]
@@ -138,18 +194,17 @@ proc eco_clock_measure {} {
     foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeregfile*"] {
         foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
             if {![string match *clk [get_property $pin name]]} continue
-            set arrival [get_property $pin arrival_max_rise]
-            dict set sinks [get_full_name $pin] [list $arrival $arrival]
+            set early [get_property $pin arrival_min_rise]
+            set late [get_property $pin arrival_max_rise]
+            dict set sinks [get_full_name $pin] [list $early $late]
             set iterm [sta::sta_to_db_pin $pin]
             set name [[[$iterm getNet] getFirstOutput] getInst]
             set name [$name getName]
             if {[dict exists $leaves $name]} {
                 lassign [dict get $leaves $name] old_low old_high
-                set arrival_low [expr {min($arrival, $old_low)}]
-                set arrival_high [expr {max($arrival, $old_high)}]
-                dict set leaves $name [list $arrival_low $arrival_high]
+                dict set leaves $name [list [expr {min($early, $old_low)}] [expr {max($late, $old_high)}]]
             } else {
-                dict set leaves $name [list $arrival $arrival]
+                dict set leaves $name [list $early $late]
             }
         }
     }
@@ -285,7 +340,9 @@ proc eco_clock_trim {limit floor {rounds 6}} {
         lappend all_names {*}$names
 
         # The joined nets lose their extracted wire; each is estimated from
-        # placement until the route after the repair
+        # placement until the route after the repair. In a session on run
+        # t18's final layout the same call left a new clock net without
+        # wire (RAISE below), so these nets may read early until then.
         foreach name [lsort -unique $nets] {
             if {[$block findNet $name] eq "NULL"} continue
             est::estimate_parasitic_net [lindex [get_nets $name] 0]
@@ -311,4 +368,118 @@ proc eco_clock_report {label} {
     utl::report [format "ECO clock %s: earliest %.1f ps (%s), latest %.1f ps (%s), spread %.1f ps at SS without derates" \
         $label [lindex $earliest 1] [lindex $earliest 0] [lindex $latest 1] [lindex $latest 0] \
         [expr {[lindex $latest 1] - [lindex $earliest 1]}]]
+}
+
+# RAISE
+# The trim can only make registers earlier. Where a subtree's earliest
+# register is below the floor, a delay buffer goes in at the input of the
+# subtree's top clock cell, so that the whole subtree moves later with
+# it, provided its latest register stays a guard step under the limit.
+# The walk goes down from the root and takes the highest such cell, so
+# that one buffer serves a whole subtree; a register driven straight by
+# a cell whose subtree is too late to move is left as it is. On run t18's
+# final layout the earliest 158 register clock pins, 490.5 to 495 ps at
+# SS, were the read and entry registers of port 1 behind their clock
+# gates, whose subtrees end at 511.5 to 516 ps. The raise is planned in
+# one round on the extracted timing. Its new and changed nets have no wire
+# parasitics until the route and the next extraction: in a session on
+# that layout, est::estimate_parasitic_net left a new 83 um clock net at
+# 11 ps of slew, the value of no wire at all, and a second round read a
+# sibling subtree 8.7 ps earlier than extracted and raised it for
+# nothing. A subtree whose top cell is fed from a net with a slice pin is
+# not raised, so that the slices' clock nets keep their extraction.
+# limit and floor in ps at SS without derates.
+proc eco_clock_slice_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc eco_clock_raise_plan {inst leaves floor limit guard} {
+    lassign [eco_clock_range $inst $leaves ::eco_clock_ranges] low high
+    if {$high < -1e8 || $low >= $floor} {
+        return
+    }
+    set input [eco_clock_input $inst]
+    if {$input ne "NULL" && $high + $guard <= $limit && ![eco_clock_slice_net [$input getNet]]} {
+        lappend ::eco_clock_raises [list [$inst getName] $low $high]
+        return
+    }
+    set output [eco_clock_output $inst]
+    if {$output eq "NULL"} {
+        return
+    }
+    foreach iterm [[$output getNet] getITerms] {
+        set load [$iterm getInst]
+        if {$load ne $inst && [$iterm isInputSignal] && [eco_clock_tree_cell $load]} {
+            eco_clock_raise_plan $load $leaves $floor $limit $guard
+        }
+    }
+}
+
+proc eco_clock_raise {floor limit {rounds 1}} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    if {$master eq "NULL"} {
+        error "eco_clock: no BUFx2_ASAP7_75t_L for the raise"
+    }
+    set guard 25.0   ;# ps, more than one delay buffer's step
+    set roots {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getName] ne "core_clk"} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isInputSignal] && [eco_clock_tree_cell [$iterm getInst]]} {
+                lappend roots [$iterm getInst]
+            }
+        }
+    }
+    if {![llength $roots]} {
+        error "eco_clock: no clock cell on the core_clk port's net"
+    }
+    set count 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        unset_timing_derate
+        lassign [eco_clock_measure] sinks leaves
+        array unset ::eco_clock_ranges
+        set ::eco_clock_raises {}
+        foreach root $roots {
+            eco_clock_raise_plan $root $leaves $floor $limit $guard
+        }
+        set below 0
+        dict for {name range} $sinks {
+            if {[lindex $range 0] < $floor} {
+                incr below
+            }
+        }
+        utl::report [format "ECO clock raise round %d: %d register clock pins below the floor %.1f ps; %d subtrees to raise" \
+            $round $below $floor [llength $::eco_clock_raises]]
+        eco_clock_derates
+        if {![llength $::eco_clock_raises]} {
+            break
+        }
+        foreach entry $::eco_clock_raises {
+            lassign $entry name low high
+            set inst [$block findInst $name]
+            set input [eco_clock_input $inst]
+            set feed [$input getNet]
+            set raise_name clock_raise_$count
+            set buffer [odb::dbInst_create $block $master $raise_name]
+            set net [odb::dbNet_create $block clknet_$raise_name]
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm Y] connect $net
+            $input disconnect
+            $input connect $net
+            lassign [$inst getLocation] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            utl::report [format "ECO clock: %s in front of %s, registers below %.1f to %.1f ps" $raise_name $name $low $high]
+            incr count
+        }
+    }
+    utl::report "ECO clock: $count delay buffers put in"
+    return $count
 }

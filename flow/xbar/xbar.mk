@@ -191,18 +191,19 @@ $(TOP)/5_3_fill.odb: $(TOP)/fill.sha
 # every net is not yet known.
 eco-top: $(TOP)/5_5_eco.odb
 ECO_ENV := env FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow DESIGN_DIR=flow/xbar \
-	KIT_DIR=$(FINAL_KIT) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) CORNERS="SS FF"
+	KIT_DIR=$(FINAL_KIT) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) CORNERS="SS FF" SLICE_CLOCK_TREE=$(SLICE_CLOCK_TREE)
 ECO_SCRIPTS := $(TOP_SDC) $(TOP_SETUP) flow/xbar/views.tcl flow/xbar/eco_extract.tcl flow/xbar/eco.tcl flow/xbar/eco_clock.tcl \
 	flow/lib/load.tcl flow/lib/report.tcl flow/lib/repair.tcl flow/xbar/flat_mean.tcl \
-	$(FINAL_KIT)/macros/xbar_slice_ss.latency $(FINAL_KIT)/macros/xbar_slice_ff.latency
+	$(FINAL_KIT)/macros/xbar_slice_ss.latency $(FINAL_KIT)/macros/xbar_slice_ff.latency $(SLICE_CLOCK_TREE)
 # The second round also trims the clock tree on the extracted layout
 # (eco_clock.tcl): padding buffers come out where registers below them
-# are later than the limit and none would fall below the floor (ps at SS
-# without derates). Run t17's routed tree spread from 496.6 to 634.0 ps
-# against skew 100 ps and insertion 595 ps; the floor is the slices'
-# earliest register.
-ECO_CLOCK_LIMIT ?= 585
-ECO_CLOCK_FLOOR ?= 493
+# are later than the limit and none would fall below the floor, and
+# delay buffers go in above subtrees that start below the floor (ps at SS
+# without derates, as the flat clock check measures). Against skew
+# 100 ps and insertion 595 ps, the limit keeps 5 ps and the spread
+# between floor and limit 6 ps for the route that follows.
+ECO_CLOCK_LIMIT ?= 590
+ECO_CLOCK_FLOOR ?= 496
 # The route session exits with status 3 when the router stops on pins
 # without an access point, which it lists; the next session reads the
 # repaired layout afresh and routes those pins' nets too (at most six).
@@ -218,7 +219,7 @@ endef
 
 # eco_round: name, routed input, settings of the repair, settings of the route
 define eco_round
-$$(TOP)/$(1).sha: FORCE $$(TOP)/$(2).odb $$(FINAL_KIT)/macros/xbar_slice.lef
+$$(TOP)/$(1).sha: FORCE $$(TOP)/$(2).odb $$(FINAL_KIT)/macros/xbar_slice.lef $$(SLICE_CLOCK_TREE)
 	$$(call settings_stamp,$$@,$$(TOP)/$(2).odb $$(FINAL_KIT)/macros/xbar_slice.lib $$(FINAL_KIT)/macros/xbar_slice_ff.lib \
 		$$(ECO_SCRIPTS),$(3))
 
