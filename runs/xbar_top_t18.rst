@@ -353,6 +353,11 @@ with ``flat-timing``, then ``banned-routed slvt-top clock-check-top``,
 each after its bad case, which failed as it must:
 
 - banned cells 0 of 2,579,572 instances; SLVT share 2.07%: pass.
+- scan shift (``make -k OWN_ROUTED=1 OWN_THREADS=2 scan-shift-top`` on
+  commit ``180d550``, in the build folder itself, beside the whole
+  sign-off run): its bad case, two crossed slice chains, failed with 2
+  failed chains; the layout passes through all 31 chains, 46,142 flops,
+  none failed.
 - clock check, flat: skew **111.4 ps at SS** (earliest
   ``cl1_rd_data[71]`` at 490.5 ps, latest ``u_slice6/tg_rd_ready`` at
   601.9 ps), 92.1 ps at TT, 81.8 ps at FF; insertion **601.9 ps at SS**,
@@ -420,6 +425,67 @@ build/xbar_slice/handoff/xbar_slice_shift.sdc`` and the check of both:
 the slice's ``func`` file within 0.07 ps (at TT) and its ``shift``
 file exactly, at SS, TT and FF.
 
+The clock tree as the flat check reads it
+-----------------------------------------
+
+The flow's clock report on the final layout (``6_final_flat_clock.rpt``,
+the top with the slices' views) put the spine at 500.5 to 568.0 ps and
+slice 6's latest register at 583.0 ps at SS (its pin at 292.0 ps plus
+the view's 291.0 ps tree), a spread of 82.5 ps, where the flat clock
+check reads 490.5 to 601.9 ps. Sessions on the same layout, all at SS
+without derates, found two causes:
+
+- The views' clock tree paths are taken with an ideal edge at the
+  slice's pin (the views' SDC has no driving cell). Timed alone on its
+  routed netlist with a set input slew at ``core_clk``, the slice's
+  earliest and latest registers read 239.7 and 291.0 ps at 0 ps,
+  251.7 and 303.0 ps at 40 ps, 255.9 and 307.2 ps at 60 ps and 262.9
+  and 314.1 ps at 100 ps. In the flat reading slice 6's first clock
+  buffer sees 59.2 ps of slew, and its own tree takes 306.7 ps.
+- The check takes the earliest register by its early arrival and the
+  latest by its late arrival. Without derates the two differ by about
+  4% on the top's clock paths (``cl1_rd_data[71]``: 490.5 and
+  509.5 ps), where the flow read late arrivals only. The cause of the
+  difference was not traced.
+
+Commit ``aad506e`` gives the ECO clock trim the check's measure: early
+arrivals for the floor, late ones for the limit, and each slice's own
+tree at the slew its pin sees, from a table that
+``flow/lib/clock_tree_table.tcl`` writes from the routed slice
+(``build/xbar_slice/abstract/xbar_slice_ss.clock_tree``; at 0 ps it
+gives the view's 239.7 and 291.0 ps). On the final layout the trim's
+report now reads earliest 490.5 ps (``cl1_rd_data[71]``), latest
+601.9 ps (``u_slice6/core_clk``), and each slice's latest register
+within 0.1 ps of the flat reading (574.6 to 601.9 ps).
+
+The same commit adds a raise step: a BUFx2 delay buffer above each
+subtree that starts below the floor and ends at least 25 ps under the
+limit. A session on the final layout with limit 590 ps and floor 496 ps
+(the new defaults) planned no padding buffer out and two delay
+buffers, in front of ``clkbuf_2_1_0_core_clk`` (registers 490.5 to
+552.3 ps) and ``clkbuf_leaf_0_core_clk`` (495.2 to 550.0 ps), for the
+247 register clock pins below the floor. Neither was routed or timed
+on extracted wire.
+
+What neither step reaches is the latest register. Slices 2 and 6 hang
+on one tap (``clock_tap_2``, 279.7 ps), whose pins read 294.4 and
+295.1 ps with 57 to 59 ps of slew, and no padding buffer stands above
+them. Their path from the root: ``clock_trunk`` out at 101.4 ps, a
+165 um wire to ``clock_trunk_east`` (162.5 ps at its input, 199.4 ps of
+slew; the trunk net's two branches have 4,191 ohm and 77 fF in the
+SPEF), that buffer out at 222.1 ps, an 84 um wire to the tap (241.0 ps).
+Each slice's own tree begins with a chain of ten BUFx12 padding buffers
+(``delaybuf_2`` to ``delaybuf_11``, 238 ps at SS). A repeater on the
+trunk would move all eight slices earlier at once, and so the write bus
+paths into them, which flat timing already misses by 12.9 ps. No such
+change was tried.
+
+In those sessions ``est::estimate_parasitic_net`` left new and changed
+clock nets without wire (a new 83 um net at 11 ps of slew), and stopped
+the session with signal 11 on any net with a slice pin, changed or not.
+The raise therefore plans in one round on the extracted timing and
+changes no net with a slice pin.
+
 Sign-off timing on round one
 ----------------------------
 
@@ -443,7 +509,6 @@ Not run or unchecked
 - A whole sign-off run on the swap's layout, the flow's final layout;
   the whole run on the second round's layout was stopped before static
   IR drop, exceptions, clocks, constrained, sdc and routing ended.
-- Scan shift on the swap's layout (started, stopped unfinished).
 - The top's hand-off SDCs on the final layout.
 - The slices' input pin slews are not repaired on t18; t19 carries the
   views' limit and is not routed. Only the worst flat write-bus path was
