@@ -195,13 +195,18 @@ ECO_ENV := env FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow DESIGN_DIR=flow/xbar \
 ECO_SCRIPTS := $(TOP_SDC) $(TOP_SETUP) flow/xbar/views.tcl flow/xbar/eco_extract.tcl flow/xbar/eco.tcl flow/xbar/eco_clock.tcl \
 	flow/lib/load.tcl flow/lib/report.tcl flow/lib/repair.tcl flow/xbar/flat_mean.tcl \
 	$(FINAL_KIT)/macros/xbar_slice_ss.latency $(FINAL_KIT)/macros/xbar_slice_ff.latency $(SLICE_CLOCK_TREE)
-# The second round also trims the clock tree on the extracted layout
+# Both rounds trim the clock tree on the extracted layout
 # (eco_clock.tcl): padding buffers come out where registers below them
 # are later than the limit and none would fall below the floor, and
 # delay buffers go in above subtrees that start below the floor (ps at SS
 # without derates, as the flat clock check measures). Against skew
 # 100 ps and insertion 595 ps, the limit keeps 5 ps and the spread
-# between floor and limit 6 ps for the route that follows.
+# between floor and limit 6 ps for the route that follows. The changed
+# clock nets have no wire until they are routed, so the second round
+# measures the first one's changes on its extraction and mends what they
+# left. On run t18 only the second round trimmed, on late arrivals: it
+# planned the earliest register at 505.2 ps, which the flat check, on
+# early arrivals, read at 490.5 ps on the routed result.
 ECO_CLOCK_LIMIT ?= 590
 ECO_CLOCK_FLOOR ?= 496
 # The route session exits with status 3 when the router stops on pins
@@ -243,7 +248,7 @@ $$(TOP)/$(1).odb $$(TOP)/$(1)_route.odb: $$(TOP)/$(1)_route.sha
 	done; [ $$$$status -eq 0 ]
 	test -f $$(TOP)/$(1).odb
 endef
-$(eval $(call eco_round,5_4_eco,5_2_route,ECO_PORT_MARGIN=0,ECO_SCAN_ENABLE_RADIUS=all))
+$(eval $(call eco_round,5_4_eco,5_2_route,ECO_PORT_MARGIN=0 ECO_CLOCK_LIMIT=$(ECO_CLOCK_LIMIT) ECO_CLOCK_FLOOR=$(ECO_CLOCK_FLOOR),ECO_SCAN_ENABLE_RADIUS=all))
 $(eval $(call eco_round,5_5_eco,5_4_eco_route,ECO_PORT_MARGIN=10 ECO_CLOCK_LIMIT=$(ECO_CLOCK_LIMIT) ECO_CLOCK_FLOOR=$(ECO_CLOCK_FLOOR) ECO_WIRE_SLEW=1,ECO_SCAN_ENABLE_RADIUS=20))
 
 # THRESHOLD VOLTAGE SWAP
