@@ -345,6 +345,25 @@ In both modes: setup +11.4 ps at SS, +136.3 ps at TT and +203.7 ps at
 FF in ``func`` (``shift`` +5,275.7 ps at SS); hold +32.0 ps at SS, +20.1
 ps at TT and +3.1 ps at FF. The pending row is removed.
 
+Whole sign-off on the swap's layout
+-----------------------------------
+
+``signoff run signoff/xbar.toml -j 6`` on commit ``180d550``, on the
+flow's final layout (the swap) in the build folder itself, 14:27 to
+19:08 (16,901 s), beside t19's detailed route on 8 threads, the scan
+shift and the hand-off SDC sessions (``runs/signoff_xbar_t18f.txt``)::
+
+    SIGNOFF PASS xbar: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every check passed: among them slack (30 items: setup +11.4 ps at SS,
+hold +3.1 ps at FF), electrical (13 items), DRC (12,479 s), LVS
+(15,122 s), static IR drop, routing, clocks and the SDC checks, and
+``record``: the figures lie within 2% of ``runs/signoff.csv``
+(355.78 mW against 355.81 mW, setup +11.4 against +12.9 ps, hold +3.1
+against +2.7 ps, where a slack may move by 25 ps), so the file is not
+written again. The commits made during the run changed the flow's ECO
+scripts, the Makefile and records, no file that the run reads.
+
 Own checks on the swap's layout
 -------------------------------
 
@@ -486,6 +505,32 @@ the session with signal 11 on any net with a slice pin, changed or not.
 The raise therefore plans in one round on the extracted timing and
 changes no net with a slice pin.
 
+Hand-off SDCs on the final layout
+---------------------------------
+
+The top's files were written and checked on the final layout by the
+commands of ``flow/xbar/xbar.mk`` (``define handoff_sdc`` and
+``HANDOFF_CHECK``), given by hand with two measuring sessions at a time,
+18:00 to 19:47: ``make handoff-sdc-check`` would first have rebuilt the
+second ECO round, whose content stamp takes in the ECO scripts that
+commit ``aad506e`` changed. ``func`` names
+``u_slice7/u_queue.head_data[1][60]`` for ``core_clk``, within 0.16 ps
+of the three corners' own references (on the first round's layout
+0.94 ps), and ``shift`` ``u_core_reset.g_slice[3].u_copy/copy_n``,
+each corner's own. Timed alone against the committed SDC::
+
+    handoff_check: xbar func SS setup committed -12.92 hand-off -12.92
+    handoff_check: xbar func SS setup_tns committed -30.94 hand-off -30.66
+    handoff_check: xbar func TT setup committed 138.77 hand-off 138.61
+    handoff_check: xbar func FF setup committed 205.22 hand-off 205.06
+    handoff_check: PASS
+    handoff_check: xbar shift SS setup committed 5274.55 hand-off 5274.55
+    handoff_check: xbar shift TT setup committed 5419.39 hand-off 5419.39
+    handoff_check: xbar shift FF setup committed 5503.26 hand-off 5503.26
+    handoff_check: PASS
+
+Hold and its totals agree exactly in both modes at every corner.
+
 Sign-off timing on round one
 ----------------------------
 
@@ -506,10 +551,6 @@ shift   FF        +5,466.1  +2.7
 Not run or unchecked
 --------------------
 
-- A whole sign-off run on the swap's layout, the flow's final layout;
-  the whole run on the second round's layout was stopped before static
-  IR drop, exceptions, clocks, constrained, sdc and routing ended.
-- The top's hand-off SDCs on the final layout.
 - The slices' input pin slews are not repaired on t18; t19 carries the
   views' limit and is not routed. Only the worst flat write-bus path was
   traced to the slew at its slice pin.

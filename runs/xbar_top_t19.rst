@@ -97,8 +97,20 @@ The worst setup path at global route is of t18's kind: a scan output of
 slice 3 through the east trunk (``scan_out[11]``, -137.6 ps), which t18's
 detailed route and ECO rounds closed.
 
+Detailed route
+--------------
+
+``make build/xbar/5_2_route.odb TOP_THREADS=8 STAGE_TIMEOUT=6h`` from
+14:27, beside the top's whole sign-off run, its scan shift, clock
+sessions and, from 18:00, two flat hand-off SDC sessions of about 5 GB
+each. The kernel's out-of-memory killer stopped it after 14,768 s, in
+its 14th iteration with 45 markers left (29.4 GB resident; markers
+after iteration 0: 35,165). No database was written. The route was
+started again at 19:20 on 12 threads with the machine otherwise
+nearly idle.
+
 Not run
 -------
 
-Detailed route, the ECO rounds, the final stage, sign-off and the own
-checks.
+The detailed route's end, the ECO rounds, the final stage, sign-off and
+the own checks.

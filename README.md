@@ -43,35 +43,31 @@ Closed:
   not applicable: frozen, antenna, rebuilt, levels, faults), and so does the run on the slice rebuilt once more from an
   empty build folder on commit `017c9d7`, and on a new machine on commit `4caaa44` (`runs/signoff_xbar_slice.txt`). The own checks pass on that routed slice: floorplan and scan targets, SLVT share (3.80%),
   clock skew and insertion at three corners (53.0 and 301.8 ps at SS), and scan shift through its three chains.
+- **The top signs off on run t18's final layout** (current RTL, commit `2e9babf`; `runs/xbar_top_t18.rst`). Laid out
+  with t17e's flow from an empty build folder on a new machine, on the slice rebuilt first (run s10's figures and layout
+  again; its whole sign-off run on commit `378f57d` ends SIGNOFF PASS, `runs/signoff_xbar_slice.txt`): global route
+  without overflow; detailed route clean after 31 iterations (16,432 s on 8 threads); the first ECO round routed clean
+  after 17 iterations (7,311 s); the second (commit `68438ea`: a buffer halfway along the wire to `_38512_/B`, three
+  padding buffers out of the clock tree, two hold buffers) clean after 29 iterations (7,899 s), which left hold at
+  -1.4 ps at FF on one scan path; the threshold voltage swap (commit `50a03b5`), a stage with no routing, gave three
+  launching flops and one input buffer the RVT flavor of their footprint: setup +11.4 ps at SS, hold +3.1 ps at FF,
+  71,597 cells. The whole sign-off run on that layout (`signoff run signoff/xbar.toml -j 6` on commit `180d550`,
+  `runs/signoff_xbar_t18f.txt`) ends **SIGNOFF PASS xbar**: 30 checks passed, among them slack in both modes at every
+  corner, electrical, DRC, LVS, static IR drop (1.67% VDD, 1.61% VSS), routing, clocks and `record` (its figures within
+  2% of `runs/signoff.csv`, which the first round's run wrote: 355.8 mW, 34,937 synthesized cells). This layout is
+  the flow of commit `180d550`; from commit `aad506e` on, the ECO rounds measure and trim the clock tree anew, so `make`
+  rebuilds t18's layout at `180d550`.
+- The hand-off SDCs (commit `1223d4a`), one per level and signed-off mode, read alone: each corner's reference register
+  is found in a session of that corner alone, as sign-off reads it, and the file names the register whose early and
+  late arrivals stand nearest the same distance from all three, with that distance taken off the `-max` and `-min`
+  delays. The slice's files match the committed SDC within 0.07 ps in both modes at SS, TT and FF. On t18's final
+  layout the top's `func` file (reference within 0.16 ps of all three) reads setup within 0.16 ps at every corner
+  and the setup TNS at SS -30.66 against -30.94 ps, and its `shift` file matches exactly; hold agrees exactly in
+  both. The top's files were made by the make recipe's commands given by hand, since the make would first have
+  rebuilt t18's second ECO round under the changed ECO scripts (`runs/xbar_top_t18.rst`).
 
 Open:
-- **Top run t18, on the current RTL** (`runs/xbar_top_t18.rst`): laid out with t17e's flow from an empty build folder
-  on a new machine, on the slice rebuilt first (run s10's figures and layout again; its whole sign-off run on commit
-  `378f57d` ends SIGNOFF PASS, `runs/signoff_xbar_slice.txt`). Global route without overflow; detailed route clean
-  after 31 iterations (16,432 s on 8 threads); the first ECO round routed clean after 17 iterations (7,311 s); the
-  second (commit `68438ea`: a buffer halfway along the wire to `_38512_/B`, three padding buffers out of the clock
-  tree, two hold buffers) clean after 29 iterations in its second route session (7,899 s), the first having stopped
-  on a pin without an access point. Its final stage: setup +11.4 ps at SS, hold **-1.4 ps at FF** on one scan path,
-  no pin over a slew limit. The threshold voltage swap (commit `50a03b5`), a stage with no routing, gave three
-  launching flops and one input buffer on the four worst hold paths the RVT flavor of their footprint: hold +3.1 ps at
-  FF, setup +11.4 ps at SS, 71,597 cells, and the final stage's electrical report is empty. This is the flow's
-  default final layout now, built in a copy of the build folder.
-- Whole sign-off run of the top on the second round's layout (`signoff run signoff/xbar.toml -j 6`, started 11:11 on
-  commit `bc6a77a`, `runs/signoff_xbar_t18r2.txt`), stopped at 14:01 before its last checks so that this state could be
-  committed: lock, size, design, structure, bench, equivalence, coverage, the RTL proof, gate-level simulation,
-  mutants, **LVS**, crossings, parasitics, corners, power, placement, grid, **DRC** and macros passed. Slack failed on hold at FF,
-  -1.4 ps in both modes on the scan path that the swap mends (1 of 29,368 endpoints), and electrical only on the pending
-  row `xbar:electrical:slew/*`, under which nothing failed. Static IR drop, exceptions, clocks, constrained, sdc,
-  routing, levels and goals did not finish.
-- Sign-off's slack and electrical checks alone on the swap's layout (`signoff run signoff/xbar.toml --only
-  slack,electrical`, on commit `50a03b5`, `runs/signoff_xbar_t18_swap.txt`): **slack passes** in both modes at every
-  corner (setup +11.4 ps at SS, hold +3.1 ps at FF, `shift` +5,275.7 ps at SS), and electrical's 13 items on the
-  layout pass; its one failure is the pending row `xbar:electrical:slew/*`, under which nothing fails any more, so
-  the row is removed.
-- The last whole sign-off run with figures recorded is that of the first round's layout (`runs/signoff_xbar_t18.txt`,
-  commit `ce798c9`): 28 checks passed, electrical failed on `_38512_/B` (326.3 ps against 320 ps), and the run wrote
-  the top's rows of `runs/signoff.csv` (34,937 synthesized cells, 355.81 mW, setup +12.9 ps, hold +2.7 ps).
-- Own checks on the swap's layout: banned cells (0 of 2,579,572) and SLVT share (2.07%) pass. The clock check **fails**
+- Own checks on t18's final layout: banned cells (0 of 2,579,572) and SLVT share (2.07%) pass. The clock check **fails**
   skew at SS, 111.4 ps against 100 ps (92.1 at TT, 81.8 at FF), and insertion at SS, 601.9 ps against 595 ps: the
   second round's clock trim brought the earliest register 21.4 ps earlier and left the latest, slice 6's
   `tg_rd_ready`, where it was (the first round's layout read 89.2 ps of skew). Flat timing, with the register files at
@@ -88,22 +84,22 @@ Open:
   slew, their hold constraints at none and a 200 ps limit on each data input. **Run t19** (`runs/xbar_top_t19.rst`),
   the top on those views, has no slice input pin over 200 ps at global route (worst 158.7 ps, against 1,052.4 ps on
   t18 at the same stage; no overflow; setup -137.6 ps and hold -11.8 ps before the route, 76,605 cells, 7% more than
-  t18). It is not routed.
-- The hand-off SDCs (commit `1223d4a`): each corner's reference register is found in a session of that corner alone,
-  as sign-off reads it, and the file names the register whose early and late arrivals stand nearest the same
-  distance from all three, with that distance taken off the `-max` and `-min` delays. The slice's files match the
-  committed SDC within 0.07 ps in both modes at SS, TT and FF. On t18's first ECO round the top's `func` file reads
-  setup within 0.51 ps at SS, 0.94 at TT and 0.93 at FF (before: 1.47, 2.38 and 1.07), but its setup TNS at SS over
-  the flat reading's failing endpoints comes to -39.34 ps against -37.30 ps, so `make handoff-sdc-check` still fails
-  on it (1 ps allowed). The top's files are not yet written on the final layout.
+  t18). Its detailed route was stopped by the out-of-memory killer after 14,768 s, 45 markers from the end, beside
+  the top's sign-off run and hand-off sessions; it is not routed.
 - Run t17e, of the RTL before `2e9babf` (`runs/xbar_top_t17_eco.rst`, `runs/signoff_xbar_t17e.txt`): both ECO rounds
   routed clean; its whole sign-off run passed every check but `record` once its stale slack and electrical rows were
   removed (worst setup +14.7 ps at SS, hold +4.4 ps at FF); its clock check read 115.1 ps of skew and 604.6 ps of
   insertion at SS, and its flat timing -52.7 ps in `func` at SS, with the register files at the 5% derate.
-- The clock tree: balanced on placement parasitics, t17's tree spread over 137 to 150 ps once routed, behind the tree
-  builder's padding buffers, which the second ECO round now takes out on the routed layout. t18's routed tree spread
-  over 79.5 ps at SS in the flow's report before any trim. What stayed late on t17e was port 3's write bus gate, fed
-  from the middle of the block; on t18 it is slice 6's latest register.
+- The clock tree. The flow's clock report on t18's final layout put slice 6's latest register at 583.0 ps and the
+  spine's earliest at 500.5 ps at SS, where the flat check reads 601.9 and 490.5 ps: the views' clock tree paths are
+  taken with an ideal edge at the slice's pin, where the pin sees 57 to 63 ps of slew on five slices (the slice's own
+  tree 16 ps longer at 60 ps), and the check takes the earliest register by its early arrival, about 4% before its
+  late one without derates. Commit `aad506e` gives the ECO rounds' clock trim the check's measure, with each slice's
+  own tree at its pin's slew from a table of the routed slice; on that layout it reads the check's 490.5 and 601.9 ps.
+  It also adds delay buffers above subtrees that start below the floor, and both ECO rounds now trim (commit
+  `04b5000`); none of this is routed yet. The latest registers, slices 2 and 6 on one trunk tap, have no padding above
+  them to take out; the trunk's wires to its branch buffers take 55 to 61 ps with up to 199 ps of slew, and no change
+  there was tried (`runs/xbar_top_t18.rst`, The clock tree as the flat check reads it).
 - Runs t13 to t16 (`runs/xbar_top_t13.rst` to `runs/xbar_top_t16.rst`) found the ECO scheme used now: repair on the
   extracted layout and route only what changed, with a new route session when the router stops on a pin without an
   access point (DRT-1231). Run t16's sign-off setup miss on the `cl7_wr_valid` input led to the split gate enable of
@@ -115,16 +111,16 @@ Open:
 Slice figures come from run s10 (slice RTL of commit `a14fcc7`, flow of commit `0159b8c`, built again on `202f9c5`, on
 `017c9d7` and, on new machines, on `4caaa44` and for run t18) and its whole sign-off run. Top figures come from run t18
 (current RTL, commit `2e9babf`), whose final layout is the threshold voltage swap of commit `50a03b5` on its second ECO
-round, with sign-off's slack and electrical checks on that layout (`runs/signoff_xbar_t18_swap.txt`) and the own checks;
-the recorded sign-off figures come from the whole run on its first round's layout (`runs/signoff_xbar_t18.txt`);
-where named, from run t17e (the RTL before `2e9babf`, `runs/xbar_top_t17_eco.rst`), t15, t12 or t9 (the floorplan,
+round, with the whole sign-off run on that layout (`runs/signoff_xbar_t18f.txt`, SIGNOFF PASS) and the own checks; the
+figures in `runs/signoff.csv` come from the whole run on its first round's layout (`runs/signoff_xbar_t18.txt`), which
+the final layout's run found within 2%; where named, from run t17e (the RTL before `2e9babf`, `runs/xbar_top_t17_eco.rst`), t15, t12 or t9 (the floorplan,
 unchanged since). Paths into the register files are estimates at every level, since their timing view is typical only.
 The bench, coverage and mutant figures are from the current RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 40 ps setup uncertainty | 1.25 ns | slice +10.7 ps routed (sign-off, both modes); top routed +11.4 ps in `func` at SS (t18's final layout, sign-off's slack check with the slice views; passes at every corner and in `shift`, +5,275.7 ps); flat over both levels -12.9 ps in `func` at SS, with the register files at 0.90/1.10, on write-bus paths into slices 4 and 0 and scan inputs into slice 7, +5,274.5 ps in `shift` (t18's final layout; its first round's -15.7 ps, t17e's -52.7 ps at the 5% derate) | s10, t18, `make flat-timing` |
-| Hold at FF, 8 ps uncertainty | 0 ps | slice +5.9 ps routed (sign-off); top routed +3.1 ps at FF (t18's final layout, sign-off's slack check, both modes at every corner; +32.0 ps at SS); flat +3.1 ps at FF and +19.9 ps at SS in `func`, +21.0 ps at FF and +49.6 ps at SS in `shift` (t18's final layout) | s10, t18, `make flat-timing` |
+| Core clock at SS, 5% OCV, 40 ps setup uncertainty | 1.25 ns | slice +10.7 ps routed (sign-off, both modes); top routed +11.4 ps in `func` at SS (t18's final layout, sign-off with the slice views; passes at every corner and in `shift`, +5,275.7 ps); flat over both levels -12.9 ps in `func` at SS, with the register files at 0.90/1.10, on write-bus paths into slices 4 and 0 and scan inputs into slice 7, +5,274.5 ps in `shift` (t18's final layout; its first round's -15.7 ps, t17e's -52.7 ps at the 5% derate) | s10, t18, `make flat-timing` |
+| Hold at FF, 8 ps uncertainty | 0 ps | slice +5.9 ps routed (sign-off); top routed +3.1 ps at FF (t18's final layout, sign-off, both modes at every corner; +32.0 ps at SS); flat +3.1 ps at FF and +19.9 ps at SS in `func`, +21.0 ps at FF and +49.6 ps at SS in `shift` (t18's final layout) | s10, t18, `make flat-timing` |
 | Aggregate throughput, sustained workload | at least 6 beats per cycle | 7.55 | bench `workload` |
 | Read command latency, cluster to target port | at most 8 cycles | 6 | bench `latency` |
 | Read data latency, target port to cluster | at most 6 cycles | 4 | bench `latency` |
@@ -141,8 +137,8 @@ The bench, coverage and mutant figures are from the current RTL.
 | Slice utilization and aspect | 50%, about 1:2 (plan: up to 1:2.3 if the spine does not route) | 51.1% routed, 156.06 x 68.04 um core (height over width 0.444) | `make floorplan-routed-slice` on s10 |
 | Top aspect and plain channels | about 5:2, at most 10 um | 673.06 x 269.46 um (2.50:1), 7.67 um, spine band 117.06 um | t9 |
 | Global-route overflow | 0 | slice 0; top 0 after its tree and its repairs (t15); t17's first global route 78 over the stage's 25% layer adjustment, all in the GCell column at the west edge beside the `cl2` and `cl3` pins, which the detailed route cleared | s10, t15, t17 |
-| Detailed-route markers | 0 | slice 0; top 0 after 31 iterations and after the first and second ECO rounds' routes (17 and 29 iterations) on t18; sign-off DRC, LVS and routing pass at the top on t18's first round, and DRC and LVS again on its second round's layout and at the slice (s10) | s10, t18 |
-| Static IR drop, slice and top | 1.0% and 2.0% | slice 0.87% VDD, 0.75% VSS (sign-off); top 1.67% VDD, 1.61% VSS on t12, fed from the top's 62 M9 pin shapes of each supply; the sign-off check passes again on t15, t17e and t18 | s10, t12, t15, t17e, t18 |
+| Detailed-route markers | 0 | slice 0; top 0 after 31 iterations and after the first and second ECO rounds' routes (17 and 29 iterations) on t18; sign-off DRC, LVS and routing pass at the top on t18's final layout, and at the slice (s10) | s10, t18 |
+| Static IR drop, slice and top | 1.0% and 2.0% | slice 0.87% VDD, 0.75% VSS (sign-off); top 1.67% VDD, 1.61% VSS on t12, fed from the top's 62 M9 pin shapes of each supply; the sign-off check passes again on t15, t17e and on t18's final layout (1.67% VDD, 1.61% VSS) | s10, t12, t15, t17e, t18 |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | top 30 and 19 (current RTL), slice 27 and 19 | `signoff run --only mutants` |
 | Scan shift through every chain | every chain | slice 3 chains routed (s10), top 31 chains routed (46,142 flops, 0 failed chains) | `make scan-shift-slice scan-shift-top` on s10 and t18 |
