@@ -55,16 +55,24 @@ Closed:
   `runs/signoff_xbar_t18f.txt`) ends **SIGNOFF PASS xbar**: 30 checks passed, among them slack in both modes at every
   corner, electrical, DRC, LVS, static IR drop (1.67% VDD, 1.61% VSS), routing, clocks and `record` (its figures within
   2% of `runs/signoff.csv`, which the first round's run wrote: 355.8 mW, 34,937 synthesized cells). This layout is
-  the flow of commit `180d550`; from commit `aad506e` on, the ECO rounds measure and trim the clock tree anew, so `make`
-  rebuilds t18's layout at `180d550`.
+  the flow of commit `50a03b5`, the swap stage's: on the way to the final layout, `make` at that commit writes each
+  content stamp of t18's build folder unchanged, and its `flow/lib/abstract.tcl` writes from t18's globally routed
+  slice the global-route views that t18 was laid out on, byte for byte. No later commit rebuilds it: from `62354e2`
+  on, the views carry the input slew limit of `b535947`, on which `make` lays the top out again from global placement
+  (run t19's path). t18 ran on 6 threads to global route, 8 for detailed route and both ECO rounds, 4 for the swap and
+  6 for the final stage; a rebuild from an empty build folder at `50a03b5` has not been run.
 - The hand-off SDCs (commit `1223d4a`), one per level and signed-off mode, read alone: each corner's reference register
   is found in a session of that corner alone, as sign-off reads it, and the file names the register whose early and
   late arrivals stand nearest the same distance from all three, with that distance taken off the `-max` and `-min`
   delays. The slice's files match the committed SDC within 0.07 ps in both modes at SS, TT and FF. On t18's final
   layout the top's `func` file (reference within 0.16 ps of all three) reads setup within 0.16 ps at every corner
   and the setup TNS at SS -30.66 against -30.94 ps, and its `shift` file matches exactly; hold agrees exactly in
-  both. The top's files were made by the make recipe's commands given by hand, since the make would first have
-  rebuilt t18's second ECO round under the changed ECO scripts (`runs/xbar_top_t18.rst`).
+  both. The top's files on that layout were written by the hand-off commands of commit `04b5000` (its
+  `flow/lib/handoff_sdc.tcl` and `scripts/handoff_sdc_check.sh` are those of `1223d4a`, unchanged since), given by
+  hand in t18's build folder, where `make handoff-sdc-check` would first have redone the first ECO round under
+  the ECO scripts that `aad506e` changed; from an empty build folder it would lay the top out again from global
+  placement, on the new views. `50a03b5` has the earlier hand-off commands, so no commit both rebuilds t18's layout and
+  writes these files (`runs/xbar_top_t18.rst`).
 
 Open:
 - Own checks on t18's final layout: banned cells (0 of 2,579,572) and SLVT share (2.07%) pass. The clock check **fails**
