@@ -3,6 +3,8 @@ source $::env(FLOW_DIR)/lib/report.tcl
 source $::env(FLOW_DIR)/lib/repair.tcl
 source $::env(DESIGN_DIR)/views.tcl
 source $::env(DESIGN_DIR)/eco_clock.tcl
+source $::env(DESIGN_DIR)/trunk_route.tcl
+source $::env(DESIGN_DIR)/eco_tap.tcl
 
 # ECO ON THE ROUTED LAYOUT
 # Hold, slew and setup misses that the routed layout leaves are repaired on
@@ -444,6 +446,11 @@ foreach name [dict keys $changed_cells] {
 close $channel
 
 global_route -end_incremental -congestion_report_file $reports/${eco_name}_congestion.rpt
+
+# CLOCK TAPS
+# Tap nets that run below M5, or that the repair left without a wire, are
+# given M5 guides of their own after the incremental route (eco_tap.tcl).
+eco_tap_route
 write_db $build/${eco_name}_grt.odb
 
 if {$clock_trim} {

@@ -193,6 +193,7 @@ eco-top: $(TOP)/5_5_eco.odb
 ECO_ENV := env FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow DESIGN_DIR=flow/xbar \
 	KIT_DIR=$(FINAL_KIT) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) CORNERS="SS FF" SLICE_CLOCK_TREE=$(SLICE_CLOCK_TREE)
 ECO_SCRIPTS := $(TOP_SDC) $(TOP_SETUP) flow/xbar/views.tcl flow/xbar/eco_extract.tcl flow/xbar/eco.tcl flow/xbar/eco_clock.tcl \
+	flow/xbar/eco_tap.tcl flow/xbar/trunk_route.tcl \
 	flow/lib/load.tcl flow/lib/report.tcl flow/lib/repair.tcl flow/xbar/flat_mean.tcl \
 	$(FINAL_KIT)/macros/xbar_slice_ss.latency $(FINAL_KIT)/macros/xbar_slice_ff.latency $(SLICE_CLOCK_TREE)
 # Both rounds trim the clock tree on the extracted layout
