@@ -499,6 +499,33 @@ trunk would move all eight slices earlier at once, and so the write bus
 paths into them, which flat timing already misses by 12.9 ps. No such
 change was tried.
 
+The tap nets' wires by layer (a read of ``5_5_eco_route.odb``, which
+the swap and the final stage do not route; ``6_final.def`` gives the
+same within 0.1 um), and each slice's pin
+slew and latest register from the session above:
+
+===========  ==================================  ======  ============  ===================
+Tap          wire, um                            slices  pin slew, ps  latest register, ps
+===========  ==================================  ======  ============  ===================
+clock_tap_0  M2 12.4, M3 53.8, M4 12.1, M5 69.9  0 / 4   58.5 / 35.3   589.8 / 574.6
+clock_tap_1  M2 11.6, M3 117.3, M4 0.5, M5 0.4   1 / 5   63.4 / 59.6   590.3 / 588.0
+clock_tap_2  M2 3.0, M3 131.8, M4 15.6, M5 0.3   2 / 6   57.0 / 58.5   601.0 / 601.9
+clock_tap_3  M2 0.1, M4 0.1, M5 117.2            3 / 7   32.4 / 32.1   578.9 / 578.7
+===========  ==================================  ======  ============  ===================
+
+Each tap stands in the band under its column and drives the north and
+the south slice's pin, on M5 at the slice edge about 59 um above and
+below it; the tree stage gives clock nets M4 to M7, and the detailed
+router took taps 1 and 2, and tap 0's north half, down on M3, with about
+twice M5's resistance per um in the kit's wire model. On tap 0 the pin
+behind M3 (slice 0) reads 9.5 ps later by its early arrival than the one
+behind M5 (slice 4), and the slice's own tree is about 6 ps longer at
+58 ps of pin slew than at 33 ps (the table above, interpolated). Tap 2 also drives two of the tree
+stage's leaf delay buffers. Commit ``0036e32`` has the ECO rounds route
+a tap net that runs more than 20 um below M5 again on M5 guides
+(``flow/xbar/eco_tap.tcl``); on this layout it marks taps 0, 1 and 2
+and keeps tap 3. Not routed on t18.
+
 In those sessions ``est::estimate_parasitic_net`` left new and changed
 clock nets without wire (a new 83 um net at 11 ps of slew), and stopped
 the session with signal 11 on any net with a slice pin, changed or not.

@@ -7,9 +7,9 @@
 # resistance per um: in its final layout tap 1 ran 117.3 um of M3, tap 2
 # 131.8 um and tap 0 53.8 um (its south half on M5), and tap 3 117.2 um of
 # M5. The slices behind M3 read 57 to 63 ps of slew at their pin and those
-# behind M5 32 to 35 ps; slice 0's pin read 9.6 ps later than slice 4's on
-# the same tap, and the slice's own tree is 8 ps longer at 60 ps of pin
-# slew than at 30 ps (flow/lib/clock_tree_table.tcl). Slice 6's register
+# behind M5 32 to 35 ps; slice 0's pin read 9.5 ps later than slice 4's on
+# the same tap (early arrivals), and the slice's own tree is about 7 ps longer at 60 ps of
+# pin slew than at 30 ps (flow/lib/clock_tree_table.tcl). Slice 6's register
 # behind tap 2 was the block's latest at the flat clock check, 601.9 ps at
 # SS against the 595 ps limit (runs/xbar_top_t18.rst).
 #

@@ -105,9 +105,13 @@ Open:
   late one without derates. Commit `aad506e` gives the ECO rounds' clock trim the check's measure, with each slice's
   own tree at its pin's slew from a table of the routed slice; on that layout it reads the check's 490.5 and 601.9 ps.
   It also adds delay buffers above subtrees that start below the floor, and both ECO rounds now trim (commit
-  `04b5000`); none of this is routed yet. The latest registers, slices 2 and 6 on one trunk tap, have no padding above
-  them to take out; the trunk's wires to its branch buffers take 55 to 61 ps with up to 199 ps of slew, and no change
-  there was tried (`runs/xbar_top_t18.rst`, The clock tree as the flat check reads it).
+  `04b5000`). The latest registers, slices 2 and 6 on one trunk tap, have no padding above them to take out. Their
+  tap net, like those of slices 0, 1 and 5, ran down the band on M3 (53.8 to 131.8 um), where tap 3 ran on M5: those
+  five pins read 57 to 63 ps of slew against 32 to 35 ps on slices 3, 4 and 7, and the latest registers of the slices
+  behind M3 read 588.0 to 601.9 ps against 574.6 to 578.9 ps. Commit `0036e32` has the ECO rounds route a tap net that
+  runs more than 20 um below M5 again on M5 guides of its own. None of these clock steps is routed yet. The trunk's
+  wires to its branch buffers take 55 to 61 ps with up to 199 ps of slew, and no change there was tried
+  (`runs/xbar_top_t18.rst`, The clock tree as the flat check reads it).
 - Runs t13 to t16 (`runs/xbar_top_t13.rst` to `runs/xbar_top_t16.rst`) found the ECO scheme used now: repair on the
   extracted layout and route only what changed, with a new route session when the router stops on a pin without an
   access point (DRT-1231). Run t16's sign-off setup miss on the `cl7_wr_valid` input led to the split gate enable of
