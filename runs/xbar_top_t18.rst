@@ -515,9 +515,14 @@ clock_tap_3  M2 0.1, M4 0.1, M5 117.2            3 / 7   32.4 / 32.1   578.9 / 5
 
 Each tap stands in the band under its column and drives the north and
 the south slice's pin, on M5 at the slice edge about 59 um above and
-below it; the tree stage gives clock nets M4 to M7, and the detailed
-router took taps 1 and 2, and tap 0's north half, down on M3, with about
-twice M5's resistance per um in the kit's wire model. On tap 0 the pin
+below it. The global route keeps clock nets on M4 to M7 only where
+they drive no register or slice pin: in t18's ``5_1_grt.odb`` the 971
+clock nets that drive only buffers have 6 um of guides longer than
+1.2 um on M2 and M3 against 9,992 um above, the 1,189 that drive
+registers 11,060 um against 4,239, and the four tap nets 336 um against
+219. The detailed router followed and took taps 1 and 2, and tap 0's
+north half, down on M3, with about twice M5's resistance per um in the
+kit's wire model. On tap 0 the pin
 behind M3 (slice 0) reads 9.5 ps later by its early arrival than the one
 behind M5 (slice 4), and the slice's own tree is about 6 ps longer at
 58 ps of pin slew than at 33 ps (the table above, interpolated). Tap 2 also drives two of the tree

@@ -1,10 +1,14 @@
 # CLOCK TAP ROUTES ON M5
 # Each slice clock tap stands in the spine band under its slice column and
 # drives the north and the south slice's clock pin, which sit on M5 at the
-# slice edge about 59 um above and below it (clock.tcl). The tree stage
-# gives clock nets M4 to M7, but the detailed router took three of run
-# t18's four tap nets down the band on M3, which has about twice M5's
-# resistance per um: in its final layout tap 1 ran 117.3 um of M3, tap 2
+# slice edge about 59 um above and below it (clock.tcl). The global route
+# keeps clock nets on M4 to M7 only where they drive no register or slice
+# pin: on run t18's, the 971 clock nets that drive only buffers had 6 um
+# of guides longer than 1.2 um on M2 and M3 against 9,992 um above, the
+# 1,189 that drive registers 11,060 um against 4,239, and the four tap
+# nets 336 um against 219. The detailed router followed, and took three
+# of the four tap nets down the band on M3, which has about twice M5's
+# resistance per um: in t18's final layout tap 1 ran 117.3 um of M3, tap 2
 # 131.8 um and tap 0 53.8 um (its south half on M5), and tap 3 117.2 um of
 # M5. The slices behind M3 read 57 to 63 ps of slew at their pin and those
 # behind M5 32 to 35 ps; slice 0's pin read 9.5 ps later than slice 4's on
