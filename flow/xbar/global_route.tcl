@@ -186,8 +186,11 @@ if {$after_tree} {
     estimate_parasitics -global_routing
 }
 
+# The slice trunk and the slice clock taps get guides of their own, on M6
+# and M5 (trunk_route.tcl).
 if {$after_tree} {
     route_trunk_nets
+    route_tap_nets
 }
 report_stage $stage
 if {$after_tree} {
