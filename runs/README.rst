@@ -724,7 +724,7 @@ column give the tool's lines, the cause and the fix.
      - xbar_top_t18.rst
    * - t19
      - Top, current RTL, slice views with a 200 ps input slew limit (b535947)
-     - Global route; its detailed route stopped by the out-of-memory killer at 45 markers
+     - Global route; its detailed route stopped by the out-of-memory killer at 45 markers, and a second one lost with its machine at 52 markers after 9 iterations
      - -137.6
      - -210.2
      - -11.8 at FF

@@ -107,10 +107,17 @@ each. The kernel's out-of-memory killer stopped it after 14,768 s, in
 its 14th iteration with 45 markers left (29.4 GB resident; markers
 after iteration 0: 35,165). No database was written. The route was
 started again at 19:20 on 12 threads with the machine otherwise
-nearly idle.
+nearly idle, and once more at 20:28 with ``make build/xbar/5_2_route.odb
+TOP_THREADS=12 STAGE_TIMEOUT=6h``: 41,530 markers after iteration 0 (41
+minutes), 12,755 after iteration 1, and 52 after iteration 9 at 23:09,
+at about 29.5 GB resident. The machine was then replaced, and the run
+and its build folder went with it before the route had written a
+database.
 
 Not run
 -------
 
 The detailed route's end, the ECO rounds, the final stage, sign-off and
-the own checks.
+the own checks. The top is laid out again from an empty build folder as
+run t20 (``runs/xbar_top_t20.rst``), whose flow also gives the slice
+clock taps M5 guides at global route.
