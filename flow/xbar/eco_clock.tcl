@@ -96,7 +96,8 @@ proc eco_clock_derates {} {
     }
 }
 
-# Arrival (ps, latest rise) at an iterm, without derates
+# Arrival (ps, latest rise) at an iterm, without derates, at the slow
+# corner: the latest over the loaded corners
 proc eco_clock_arrival {iterm} {
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     return [get_property $pin arrival_max_rise]
@@ -154,29 +155,65 @@ proc eco_clock_slice_tree {slew} {
     return [list [expr {$low0 + $share * ($low1 - $low0)}] [expr {$high0 + $share * ($high1 - $high0)}]]
 }
 
+# {early late} arrival (ps) of a rise at a clock pin, at the slow corner
+# alone. With the slow and the fast corner loaded, as in the ECO sessions,
+# a pin's arrival_min_rise is the earliest over both corners, the fast
+# one's: run t20's first ECO round read its earliest register at 323.6 ps
+# where the slow corner's early arrival was about 550 ps, and raised 66
+# subtrees for it.
+proc eco_clock_slow_arrivals {pin} {
+    set corner [lindex $::corners 0]
+    set vertex [lindex [$pin vertices] 0]
+    set found {}
+    foreach side {min max} {
+        set times [::clock_arrival::edges $vertex rise $side]
+        set key [list core_clk $corner rise]
+        if {![dict exists $times $key]} {
+            error "eco_clock: no $side clock arrival at [get_full_name $pin] at $corner"
+        }
+        lappend found [expr {[dict get $times $key] * 1e12}]
+    }
+    return $found
+}
+
+# {min max} slew (ps) of a rise at a clock pin, at the slow corner alone
+proc eco_clock_slow_slews {pin} {
+    set scene [sta::find_scene [lindex $::corners 0]]
+    set vertex [lindex [$pin vertices] 0]
+    set found {}
+    foreach side {min max} {
+        set slew [string trim [$vertex slew_scenes_string rise [list $scene] $side 0 4]]
+        if {![string is double -strict $slew]} {
+            error "eco_clock: no $side slew at [get_full_name $pin]: '$slew'"
+        }
+        lappend found $slew
+    }
+    return $found
+}
+
 # {sinks leaves}: sinks is a dict of register clock pin name -> {low high},
-# the early and the late arrival, as the flat clock check takes them
-# (scripts/clock_check.tcl: earliest by early arrival, latest by late
-# arrival); leaves a dict of driving instance name -> {low high} of the
-# registers it drives directly, slices' registers included.
+# the early and the late arrival at the slow corner, as the flat clock
+# check takes them (scripts/clock_check.tcl, in a session of that corner:
+# earliest by early arrival, latest by late arrival); leaves a dict of
+# driving instance name -> {low high} of the registers it drives
+# directly, slices' registers included.
 proc eco_clock_measure {} {
     set block [ord::get_db_block]
     set sinks [dict create]
     set leaves [dict create]
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
     foreach pin [get_pins [all_registers -clock core_clk -clock_pins]] {
         set cell [get_cells -of_objects $pin]
         set ref [get_property $cell ref_name]
         if {[string match ICG* $ref]} continue
         set iterm [sta::sta_to_db_pin $pin]
         set inst [$iterm getInst]
-        set early [get_property $pin arrival_min_rise]
-        set late [get_property $pin arrival_max_rise]
-        if {$early eq "" || $late eq "" || abs($early) > 1e6 || abs($late) > 1e6} {
-            error "eco_clock: no clock arrival at [get_full_name $pin]"
-        }
+        lassign [eco_clock_slow_arrivals $pin] early late
         if {[[$inst getMaster] isBlock] && [string match xbar_slice* [[$inst getMaster] getName]]} {
-            set low [expr {$early + [lindex [eco_clock_slice_tree [get_property $pin slew_min_rise]] 0]}]
-            set high [expr {$late + [lindex [eco_clock_slice_tree [get_property $pin slew_max_rise]] 1]}]
+            lassign [eco_clock_slow_slews $pin] slew_min slew_max
+            set low [expr {$early + [lindex [eco_clock_slice_tree $slew_min] 0]}]
+            set high [expr {$late + [lindex [eco_clock_slice_tree $slew_max] 1]}]
         } else {
             set low $early
             set high $late
@@ -194,8 +231,7 @@ proc eco_clock_measure {} {
     foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeregfile*"] {
         foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
             if {![string match *clk [get_property $pin name]]} continue
-            set early [get_property $pin arrival_min_rise]
-            set late [get_property $pin arrival_max_rise]
+            lassign [eco_clock_slow_arrivals $pin] early late
             dict set sinks [get_full_name $pin] [list $early $late]
             set iterm [sta::sta_to_db_pin $pin]
             set name [[[$iterm getNet] getFirstOutput] getInst]
