@@ -732,6 +732,26 @@ column give the tool's lines, the cause and the fix.
      - not run
      - 76,605, 10,867.2
      - xbar_top_t19.rst
+   * - t20
+     - Top, current RTL, t19's flow with the slice clock taps on M5 guides (ee0880d), from an empty build folder
+     - Global route (t19's figures exactly); detailed route clean after 31 iterations (6,756 s on 12 threads)
+     - -137.6
+     - -210.2
+     - -11.8 at FF
+     - 0
+     - 0 markers
+     - 76,605, 10,867.2
+     - xbar_top_t20.rst
+   * - t20
+     - same, first ECO round on 23ade01 (clock measure at the slow corner)
+     - Repair planned (three padding buffers out, 70 buffers, 49 hold buffers); route not finished
+     - +11.5 (repair's estimate)
+     - not timed
+     - +10.0 at FF (repair's estimate)
+     - not run
+     - 7,765 and 1,047 markers after the route's first two iterations
+     - not counted
+     - xbar_top_t20.rst
 
 Runs s1 to s3 used the RTL of their commit, s4, t3 and t4 the RTL of commit
 a4d14ad, and s5 to s10 the RTL of a14fcc7, which is
@@ -751,8 +771,9 @@ route and 8 from the detailed route on; t17e's first ECO repair session
 ran on 4 threads, and its routes, its second round and its final stage on 8;
 t18 ran on 6 threads up to global route and 8 from the detailed route on,
 its threshold voltage swap on 4 and the final stage after it on 6; t19
-ran on 6 threads up to global route. Runs t18 and t19 use the spine RTL
-of 2e9babf, the current one.
+ran on 6 threads up to global route; t20 on 6 threads up to global route
+and 12 for the detailed route and the first ECO round. Runs t18 to t20
+use the spine RTL of 2e9babf, the current one.
 
 Run t4 is a trial: its slice view is not one that the flow writes, so its
 figures stand only as the first measure of the top's tree.

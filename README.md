@@ -41,7 +41,9 @@ Closed:
   VSS), the grid, DRC, LVS, equivalence, the RTL proof and gate-level simulation, and failed only `record`, on its own
   pending row, which is removed. The next whole run, on commit `b8d576c`, ends **SIGNOFF PASS** for the slice (29 passed;
   not applicable: frozen, antenna, rebuilt, levels, faults), and so does the run on the slice rebuilt once more from an
-  empty build folder on commit `017c9d7`, and on a new machine on commit `4caaa44` (`runs/signoff_xbar_slice.txt`). The own checks pass on that routed slice: floorplan and scan targets, SLVT share (3.80%),
+  empty build folder on commit `017c9d7`, and on new machines on commit `4caaa44`, for run t18 on `378f57d` and for run
+  t20 on `ee0880d` (`runs/signoff_xbar_slice.txt`, the last of these; same figures). The own checks pass on that routed
+  slice (again on t20's rebuild): floorplan and scan targets, SLVT share (3.80%),
   clock skew and insertion at three corners (53.0 and 301.8 ps at SS), and scan shift through its three chains.
 - **The top signs off on run t18's final layout** (current RTL, commit `2e9babf`; `runs/xbar_top_t18.rst`). Laid out
   with t17e's flow from an empty build folder on a new machine, on the slice rebuilt first (run s10's figures and layout
@@ -92,8 +94,15 @@ Open:
   slew, their hold constraints at none and a 200 ps limit on each data input. **Run t19** (`runs/xbar_top_t19.rst`),
   the top on those views, has no slice input pin over 200 ps at global route (worst 158.7 ps, against 1,052.4 ps on
   t18 at the same stage; no overflow; setup -137.6 ps and hold -11.8 ps before the route, 76,605 cells, 7% more than
-  t18). Its detailed route was stopped by the out-of-memory killer after 14,768 s, 45 markers from the end, beside
-  the top's sign-off run and hand-off sessions; it is not routed.
+  t18). Its detailed route never finished: the out-of-memory killer stopped one, and the machine was replaced under
+  the next. **Run t20** (`runs/xbar_top_t20.rst`) is t19's flow from an empty build folder, with the slice clock taps
+  on M5 guides from the global route on (commit `ee0880d`): the slice again gave run s10's figures, and the top
+  repeated t19's figures at every stage to global route. Its detailed route ended clean after 31 iterations (6,756 s
+  on 12 threads), and in its extraction at SS the slices' 10,032 data inputs read at most 228.1 ps of slew, 27 over
+  200 ps and none over 300 ps.
+  Its first ECO round was planned on commit `23ade01` (three padding buffers out, 70 buffers and 49 hold buffers in;
+  setup +11.5 ps at SS and hold +10.0 ps at FF on the repair's estimates); its route has not finished, and no later
+  stage has run.
 - Run t17e, of the RTL before `2e9babf` (`runs/xbar_top_t17_eco.rst`, `runs/signoff_xbar_t17e.txt`): both ECO rounds
   routed clean; its whole sign-off run passed every check but `record` once its stale slack and electrical rows were
   removed (worst setup +14.7 ps at SS, hold +4.4 ps at FF); its clock check read 115.1 ps of skew and 604.6 ps of
@@ -109,9 +118,18 @@ Open:
   tap net, like those of slices 0, 1 and 5, ran down the band on M3 (53.8 to 131.8 um), where tap 3 ran on M5: those
   five pins read 57 to 63 ps of slew against 32 to 35 ps on slices 3, 4 and 7, and the latest registers of the slices
   behind M3 read 588.0 to 601.9 ps against 574.6 to 578.9 ps. Commit `0036e32` has the ECO rounds route a tap net that
-  runs more than 20 um below M5 again on M5 guides of its own. None of these clock steps is routed yet. The trunk's
-  wires to its branch buffers take 55 to 61 ps with up to 199 ps of slew, and no change there was tried
-  (`runs/xbar_top_t18.rst`, The clock tree as the flat check reads it).
+  runs more than 20 um below M5 again on M5 guides of its own, and commit `ee0880d` gives the taps those guides
+  already at the global route. In run t20's first detailed route the four taps ran on M5 (117 to 136 um each), and
+  the pins of slices 1 and 5 read 38 ps of slew at SS, down from about 60 ps; slices 0, 2 and 6 read 46 to 51 ps.
+  In the ECO sessions, which load the slow and the fast corner, the measure of `aad506e` took the fast corner's
+  early arrivals (t20's first start of its first round read its earliest register at 323.6 ps and raised 66
+  subtrees for it); commit `23ade01` takes arrivals and slews at the slow corner alone. On t20's first route it
+  then reads 500.9 to 630.0 ps at SS, and its trim, three padding buffers out, plans 500.9 to 599.6 ps with
+  slice 6's latest register last, over the 595 ps limit. The trunk's east branch leaves 18.7 ps after the west one:
+  one BUFx24 drives both branch buffers over 166 um of M6 each, and the east one's input reads 197.9 ps of slew
+  against 158.0 ps, since its run has 27.3 fF of coupling to neighbouring wires against the west one's 15.5 fF.
+  Slices 2 and 6 arrive 33 ps after slices 1 and 5. No change to the trunk was tried
+  (`runs/xbar_top_t20.rst`; `runs/xbar_top_t18.rst`, The clock tree as the flat check reads it).
 - Runs t13 to t16 (`runs/xbar_top_t13.rst` to `runs/xbar_top_t16.rst`) found the ECO scheme used now: repair on the
   extracted layout and route only what changed, with a new route session when the router stops on a pin without an
   access point (DRT-1231). Run t16's sign-off setup miss on the `cl7_wr_valid` input led to the split gate enable of
@@ -121,7 +139,7 @@ Open:
 ## Targets
 
 Slice figures come from run s10 (slice RTL of commit `a14fcc7`, flow of commit `0159b8c`, built again on `202f9c5`, on
-`017c9d7` and, on new machines, on `4caaa44` and for run t18) and its whole sign-off run. Top figures come from run t18
+`017c9d7` and, on new machines, on `4caaa44` and for runs t18 and t20) and its whole sign-off run. Top figures come from run t18
 (current RTL, commit `2e9babf`), whose final layout is the threshold voltage swap of commit `50a03b5` on its second ECO
 round, with the whole sign-off run on that layout (`runs/signoff_xbar_t18f.txt`, SIGNOFF PASS) and the own checks; the
 figures in `runs/signoff.csv` come from the whole run on its first round's layout (`runs/signoff_xbar_t18.txt`), which
