@@ -749,7 +749,7 @@ column give the tool's lines, the cause and the fix.
      - not timed
      - +10.0 at FF (repair's estimate)
      - not run
-     - 7,765 and 1,047 markers after the route's first two iterations
+     - route sessions 1 and 2 stopped on pins without an access point (DRT-1231); session 3 not finished
      - not counted
      - xbar_top_t20.rst
 

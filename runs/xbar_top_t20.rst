@@ -179,10 +179,16 @@ insertion limit, behind the east branch; the trim cannot reach it, since
 no padding stands above the slices at the top.
 
 The round's route (``ECO_SCAN_ENABLE_RADIUS=all``, 404 scan enable nets
-routed again) stopped in its first session on the same pin without an
-access point as the first start, after 720 s; the second session, with
-that pin's net, read 7,765 markers after iteration 0 and 1,047 after
-iteration 1, and had not finished when this record was last written.
+routed again, on 12 threads) stopped in its first session on the same
+pin without an access point as the first start, after 720 s. The second
+session, with that pin's net, read 7,765 markers after iteration 0 and
+1,047 after iteration 1, and stopped in iteration 2 after 2,283 s on
+another pin without an access point,
+``u_port7.wbus_data[41]$_SDFF_PN0_/D``. The third, with both pins'
+nets, read 7,774 markers after iteration 0; it was still running at
+04:15, and its end is not recorded here. Each session routes every
+changed net again from the start, so two such stops cost this round
+about 50 minutes.
 
 Not run
 -------

@@ -94,15 +94,15 @@ Open:
   slew, their hold constraints at none and a 200 ps limit on each data input. **Run t19** (`runs/xbar_top_t19.rst`),
   the top on those views, has no slice input pin over 200 ps at global route (worst 158.7 ps, against 1,052.4 ps on
   t18 at the same stage; no overflow; setup -137.6 ps and hold -11.8 ps before the route, 76,605 cells, 7% more than
-  t18). Its detailed route never finished: the out-of-memory killer stopped one, and the machine was replaced under
-  the next. **Run t20** (`runs/xbar_top_t20.rst`) is t19's flow from an empty build folder, with the slice clock taps
+  t18). Its detailed route never finished: the out-of-memory killer stopped the first, and the second was lost
+  when its machine was replaced. **Run t20** (`runs/xbar_top_t20.rst`) is t19's flow from an empty build folder, with the slice clock taps
   on M5 guides from the global route on (commit `ee0880d`): the slice again gave run s10's figures, and the top
   repeated t19's figures at every stage to global route. Its detailed route ended clean after 31 iterations (6,756 s
   on 12 threads), and in its extraction at SS the slices' 10,032 data inputs read at most 228.1 ps of slew, 27 over
   200 ps and none over 300 ps.
   Its first ECO round was planned on commit `23ade01` (three padding buffers out, 70 buffers and 49 hold buffers in;
-  setup +11.5 ps at SS and hold +10.0 ps at FF on the repair's estimates); its route has not finished, and no later
-  stage has run.
+  setup +11.5 ps at SS and hold +10.0 ps at FF on the repair's estimates); its route stopped twice on a pin without
+  an access point and has not finished, and no later stage has run.
 - Run t17e, of the RTL before `2e9babf` (`runs/xbar_top_t17_eco.rst`, `runs/signoff_xbar_t17e.txt`): both ECO rounds
   routed clean; its whole sign-off run passed every check but `record` once its stale slack and electrical rows were
   removed (worst setup +14.7 ps at SS, hold +4.4 ps at FF); its clock check read 115.1 ps of skew and 604.6 ps of
@@ -127,7 +127,8 @@ Open:
   then reads 500.9 to 630.0 ps at SS, and its trim, three padding buffers out, plans 500.9 to 599.6 ps with
   slice 6's latest register last, over the 595 ps limit. The trunk's east branch leaves 18.7 ps after the west one:
   one BUFx24 drives both branch buffers over 166 um of M6 each, and the east one's input reads 197.9 ps of slew
-  against 158.0 ps, since its run has 27.3 fF of coupling to neighbouring wires against the west one's 15.5 fF.
+  against 158.0 ps; at nearly the same resistance, its run has 27.3 fF of coupling to neighbouring wires against
+  the west one's 15.5 fF.
   Slices 2 and 6 arrive 33 ps after slices 1 and 5. No change to the trunk was tried
   (`runs/xbar_top_t20.rst`; `runs/xbar_top_t18.rst`, The clock tree as the flat check reads it).
 - Runs t13 to t16 (`runs/xbar_top_t13.rst` to `runs/xbar_top_t16.rst`) found the ECO scheme used now: repair on the
